@@ -70,17 +70,15 @@ synth: kit
 # Each stage script reads the database of the stage before it from
 # build/srde/stages and writes its own there. Scripts run from the project
 # root. PLACE_MODE=global stops placement after the stitched global
-# placement, which is what CI checks.
-STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,floorplan pdn place cts route final))
-SHARED_TCL    = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
-STAGE_COMMON  = $(SHARED_TCL) constraints/func.sdc constraints/scan_shift.sdc $(KIT)/grade.tcl
+# placement, which is what CI checks. A stage reruns when its script, its
+# own helpers, its input database or the constraints change.
+STAGE_COMMON = constraints/func.sdc constraints/scan_shift.sdc $(KIT)/grade.tcl
 
-# $(call stage,NAME,INPUT,OUTPUT[,PLACE_MODE])
+# $(call stage,NAME,INPUTS,OUTPUT[,PLACE_MODE])
 define stage
 @if $(call fresh,$(1)$(4),flow/$(1).tcl $(2) $(STAGE_COMMON),$(3)); then \
     echo "$(1): inputs unchanged, keeping $(3)"; \
 else \
-    test -e flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is not written yet" >&2; exit 1; }; \
     rm -f $(STAMPS)/$(1)$(4) $(3); \
     mkdir -p $(STAGES) $(WORK)/logs; \
     start=$$(date +%s); \
@@ -91,7 +89,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan pdn gpl place cts route final
+.PHONY: floorplan pdn gpl place cts grt route eco final
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST),$(STAGES)/2_1_floorplan.odb)
 
@@ -99,23 +97,41 @@ pdn: floorplan
 	$(call stage,pdn,$(STAGES)/2_1_floorplan.odb,$(STAGES)/2_2_pdn.odb)
 
 gpl: pdn
-	$(call stage,place,$(STAGES)/2_2_pdn.odb,$(STAGES)/3_1_global_place.odb,global)
+	$(call stage,place,flow/scan.tcl $(STAGES)/2_2_pdn.odb,$(STAGES)/3_1_global_place.odb,global)
 
 place: pdn
-	$(call stage,place,$(STAGES)/2_2_pdn.odb,$(STAGES)/3_place.odb)
+	$(call stage,place,flow/scan.tcl $(STAGES)/2_2_pdn.odb,$(STAGES)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAGES)/3_place.odb,$(STAGES)/4_cts.odb)
+	$(call stage,cts,flow/clock_trunk.tcl $(STAGES)/3_place.odb,$(STAGES)/4_cts.odb)
 
-route: cts
-	$(call stage,route,$(STAGES)/4_cts.odb,$(STAGES)/5_route.odb)
+grt: cts
+	$(call stage,grt,$(STAGES)/4_cts.odb,$(STAGES)/5_1_grt.odb)
 
-final: route
-	$(call stage,final,$(STAGES)/5_route.odb,$(STAGES)/6_final.odb)
+route: grt
+	$(call stage,route,$(STAGES)/5_1_grt.odb,$(STAGES)/5_2_route.odb)
+
+# The ECO reads parasitics extracted from the routed database in a session
+# of its own, since extraction drops the router's patches from a database
+# written after it.
+eco: route
+	$(call stage,extract,$(STAGES)/5_2_route.odb,$(STAGES)/5_2_route.spef)
+	$(call stage,eco,$(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef,$(STAGES)/5_3_eco.odb)
+
+# Fill, the final database, the GDS and the hand-off views.
+final: eco
+	$(call stage,final,$(STAGES)/5_3_eco.odb,$(STAGES)/6_final.odb)
+	@if $(call fresh,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh $(STAGES)/6_final.odb $(STAGE_COMMON),$(STAGES)/6_final.gds); then \
+	    echo "views: inputs unchanged, keeping $(STAGES)/6_final.gds"; \
+	else \
+	    rm -f $(STAMPS)/views $(STAGES)/6_final.gds; \
+	    scripts/write_views.sh; \
+	    $(call stamp,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh $(STAGES)/6_final.odb $(STAGE_COMMON)); \
+	fi
 
 # ── Checks ────────────────────────────────────────────────────────────
 
-.PHONY: bench early check-floorplan early-gpl check-gpl model-test reset-x clock-report signoff
+.PHONY: bench early check-floorplan early-gpl check-gpl model-test reset-x clock-report clock-layers check-final scan-flush signoff
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 
@@ -132,13 +148,23 @@ check-gpl: gpl
 	$(PYTHON) scripts/check_floorplan.py $(STAGES)/3_1_global_place.odb
 
 # Clock slew at every clock pin, insertion and skew, at each corner and
-# mode, on the final database.
-CLOCK_DB ?= $(STAGES)/6_final.odb
+# mode, on the final database with its extracted parasitics.
+CLOCK_DB   ?= $(STAGES)/6_final.odb
+CLOCK_SPEF ?= $(WORK)/views/srde_slow.spef
 clock-report:
 	@for corner in slow fast; do for mode in func scan_shift; do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
 	done; done
+
+clock-layers:
+	$(PYTHON) scripts/clock_layers.py $(STAGES)/6_final.odb
+
+check-final:
+	$(PYTHON) scripts/check_floorplan.py --final $(STAGES)/6_final.odb
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(WORK)/views/srde.v
 
 reset-x:
 	scripts/reset_x_check.sh $(BUILD)/reset_x
@@ -146,9 +172,23 @@ reset-x:
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
+# The whole sign-off on the final layout, then the project's own checks.
+# Every check runs even when one before it fails, and the target fails
+# if any did.
+OWN_CHECKS = clock-report clock-layers check-final scan-flush reset-x
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/srde
-	$(MAKE) --no-print-directory clock-report reset-x check-floorplan
+	@mkdir -p $(SIGNOFF_OUT)/own
+	@failed=0; \
+	result=0; $(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/srde || result=$$?; \
+	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
+	for check in $(OWN_CHECKS); do \
+	    result=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1 || result=$$?; \
+	    if [ "$$result" = 0 ]; then echo "own: $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own: $$check FAILED (log $(SIGNOFF_OUT)/own/$$check.log)"; fi; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test "$$failed" = 0
 
 # ── Continuous integration ────────────────────────────────────────────
 

@@ -547,31 +547,60 @@ room for wire.
 11 Clock tree
 =============
 
-The ``core_clk`` trunk runs from ``clk`` on the north edge as a buffered
-H-tree on M6 and M7, built by script, with taps placed over the logic in
-proportion to the sinks. The trunk is drawn around the footprint of
-``jacobi_rf``, not across it, because the select nets of the file need M6 and
-M7 there. The clock nets between the taps and the last buffer level are also
-routed on M6 and M7 only, and the tracks that they need across ``jacobi_rf``
-are reserved before the select nets are routed. Only the leaf nets from the
-last buffers to the clock pins of registers and memories use the lower
-layers. The SRAM clock pins are hung on the register tree. The ``axi_clk``
-tree from ``aclk`` follows the same rules and is balanced to the
-``core_clk`` tree.
+The ``core_clk`` trunk is built by script before the tree builder runs. A
+root buffer sits just inside the core below ``clk`` on the north edge and
+drives a centre buffer, which drives two levels of four buffers and then 64
+taps. The flops are split at the median, alternately in x and y, into 64
+groups of equal size, and each tap is placed at the centroid of its group.
+Each trunk buffer is placed at the centroid of the four buffers that it
+drives. A trunk buffer whose point falls inside the bulk of ``jacobi_rf``
+(the 10th to 90th percentile of its cell locations) is moved just outside
+it, so the trunk is drawn around the register file. The tree builder then
+adds one level of leaf buffers below each tap, in clusters of at most 20
+flops within 40 um. The cells are listed below.
+
+==================  ========================  ===============
+Level               Cell                      Count
+==================  ========================  ===============
+Root                ``BUFx16f_ASAP7_75t_L``   1
+Centre              ``BUFx16f_ASAP7_75t_L``   1
+First trunk level   ``BUFx16f_ASAP7_75t_L``   4
+Second trunk level  ``BUFx12f_ASAP7_75t_L``   16
+Taps                ``BUFx12f_ASAP7_75t_L``   64
+Leaves              tree builder, LVT         about 6 a tap
+==================  ========================  ===============
+
+Every clock net that drives a clock buffer, from the root to the last
+buffer level, is routed on M6 and M7. Only the leaf nets from the last
+buffers to the clock pins of registers and memories use the lower layers.
+The SRAM clock pins are taken off the net before the tree is built. Each
+then gets a buffer of its own beside its pin, driven from the net above the
+nearest register leaf, so a memory is clocked with the registers around it
+and no register leaf carries a macro's load.
+
+The ``axi_clk`` tree from ``aclk`` has a root below its pin and one tap, with
+the tree builder below it. It is balanced to ``core_clk`` by buffers in
+front of its root, added one at a time until its mean register arrival at
+the slow corner is within 15 ps of the ``core_clk`` mean.
 
 The limits at the slow corner are 350 ps of insertion, 80 ps of skew and a
-60 ps clock transition. The tree is planned for about 300 ps of insertion,
+60 ps clock transition. The tree is planned for about 270 ps of insertion,
 with the port registers near the mean arrival, so that the derated part of
-the latency costs the port paths little (section 13.2). The tree is built to
-meet the transition limit at the slow corner. Because the constraints limit
-the slew on clock paths, the slew is measured on the final layout at every
-pin of the clock tree (buffers, gates and clock pins), at each corner and
-mode, and the build fails where one is over.
+the latency costs the port paths little (section 13.2). The slew is measured
+on the final layout at every pin of the clock tree (buffers and clock pins
+of registers and memories), at each corner and mode, and the build fails
+where one is over. Insertion and skew are measured there too, over the
+register clock pins of each clock.
 
 The clock-layer report reads the routed database and covers all nets that
-drive a clock buffer or a clock gate, from the root to the last buffer
-level. It fails on any wire of such a net outside M6 and M7, apart from the
-via stack and pin access at each cell pin.
+drive a clock buffer, from the root to the last buffer level. It fails on
+any wire of such a net outside M6 and M7, apart from pin-access stubs of at
+most 2 um at each cell pin, which it lists with their lengths.
+
+In functional operation each chain input and output is gated by
+``test_mode``, so that no register path reaches a chain port and
+``scan_out`` stays low as in the RTL. The gates are added in the clock tree
+stage.
 
 12 Power grid
 =============

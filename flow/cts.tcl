@@ -28,7 +28,12 @@ set_dont_use $grade(dont_use_layout)
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+source flow/clock_trunk.tcl
 set block [ord::get_db_block]
+
+# ── Chain ports ──────────────────────────────────────────────────────
+
+trunk_gate_chains 8
 
 # ── Memory clock pins ────────────────────────────────────────────────
 
@@ -40,87 +45,68 @@ set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend memory_clocks [list $inst [$pin getNet]]
+    set port [expr {[[$pin getNet] getName] eq "aclk" ? "aclk" : "clk"}]
+    lappend memory_clocks [list $inst $port]
     $pin disconnect
   }
 }
 
-# ── Trees ────────────────────────────────────────────────────────────
+# ── Trunks ───────────────────────────────────────────────────────────
 
-# LVT buffers throughout, a strong root, and leaf clusters small enough
-# to hold the 60 ps clock transition at the slow corner.
-repair_clock_inverters
+# core_clk runs from a root below its north edge pin through a centre
+# buffer and two levels of four to 64 taps, each over an equal share of
+# the flops, so the tree builder adds one leaf level below every tap.
+# Trunk buffers stay out of the bulk of the register file, whose wiring
+# is the densest in the block. axi_clk has a root and one tap.
+set keep_out [trunk_unit_box jacobi/register_file/]
+set taps [trunk_build clk 3 {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $keep_out]
+lappend taps {*}[trunk_build aclk 0 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {}]
+detailed_placement
+
+# ── Trees below the taps ─────────────────────────────────────────────
+
+# LVT buffers throughout, and leaf clusters small enough to hold the
+# 60 ps clock transition at the slow corner.
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -clk_nets $taps \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
+detailed_placement
 
-# ── Memory leaves ────────────────────────────────────────────────────
+# ── Balance and memory leaves ────────────────────────────────────────
 
-proc is_leaf_buffer {inst} {
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match *DFF* [[[$load getInst] getMaster] getName]]} {
-      return 1
-    }
-    if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-foreach entry $memory_clocks {
-  lassign $entry memory old_net
-  set box [$memory getBBox]
-  set pin_box [[$memory findITerm clk] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set clock_name [expr {[string match *aclk* [$old_net getName]] ? "aclk" : "clk"}]
-  set best ""
-  set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || ![is_leaf_buffer $inst]} {
-      continue
-    }
-    set location [$inst getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 920 "No register leaf buffer found for [$memory getName]."
-  }
-  set leaf_net [[$best findITerm Y] getNet]
-  [$memory findITerm clk] connect $leaf_net
-  puts [format "  %-44s on %-28s %6.1f um away" [$memory getName] [$leaf_net getName] [expr {$best_distance / 1000.0}]]
-}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+puts "axi_clk delay buffers: [trunk_balance aclk axi_clk core_clk BUFx4_ASAP7_75t_L 15 24]"
+trunk_hang_memories $memory_clocks
+detailed_placement
 
 # ── Post-tree repair ─────────────────────────────────────────────────
 
 # Port budgets follow the built tree, so the constraints are read again
 # with propagated clocks before any timing repair.
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
+
+
+# Shift paths, the chain inputs above all, are repaired for hold with
+# both enables set as in shift. The shift constraints cannot be read in
+# this session, since their port budgets would replace the ones set from
+# a reference pin. The chain inputs have no setup budget in the
+# functional constraints, so setup misses are allowed in this pass.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ──────────────────────────────────────────────────────────────────────
-#  check_floorplan.py · placed srde against floorplan and scan targets
+#  check_floorplan.py · srde layout against floorplan and scan targets
 # ──────────────────────────────────────────────────────────────────────
 
+import argparse
 import os
 import re
 import sys
@@ -18,6 +19,7 @@ except ImportError:
 
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.5
+SLVT_LIMIT = 28.0
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
@@ -58,6 +60,29 @@ def driver(net):
     return None
 
 
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def is_repeater(inst):
+    return re.match(r"(BUF|INV|HB|CKINV)", inst.getMaster().getName()) is not None
+
+
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def is_test_gate(inst, pin):
+    """AND gate that holds a chain output low unless test_mode is 1."""
+    if not inst.getMaster().getName().startswith("AND2"):
+        return False
+    other = inst.findITerm("B" if pin == "A" else "A")
+    return other is not None and source_port(other.getNet(), False) == "test_mode"
+
+
 def source_port(net, through_gates):
     """Input port that drives net through buffers and inverters, and
     through clock gates when through_gates is set."""
@@ -82,12 +107,15 @@ def source_port(net, through_gates):
 
 
 def scan_loads(net):
-    """Scan inputs and output ports reached from net through buffers."""
+    """Scan inputs and scan_out ports reached from net through buffers
+    and the test_mode gate in front of each scan_out. Inverters are not
+    followed, since a QN also feeds functional logic through them."""
     found = []
     pending = [net]
     while pending:
         current = pending.pop()
-        found += [("port", bterm.getName()) for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        found += [("port", bterm.getName()) for bterm in current.getBTerms()
+                  if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -95,8 +123,8 @@ def scan_loads(net):
             pin = iterm.getMTerm().getName()
             if pin == "SI":
                 found.append(("flop", inst))
-            elif re.match(r"BUF", inst.getMaster().getName()):
-                output = inst.findITerm("Y").getNet()
+            elif is_buffer(inst) or is_test_gate(inst, pin):
+                output = output_net(inst)
                 if output is not None:
                     pending.append(output)
     return found
@@ -125,7 +153,7 @@ def check_settings():
     return top
 
 
-def check_outline(block, dbu):
+def check_outline(block, dbu, areas):
     die = block.getDieArea()
     core = block.getCoreArea()
     for name, box in (("die", die), ("core", core)):
@@ -133,16 +161,48 @@ def check_outline(block, dbu):
         note(f"{name} {box.dx() / dbu:.3f} x {box.dy() / dbu:.3f} um, {ratio:.4f}:1")
         if abs(ratio - ASPECT) > ASPECT * ASPECT_TOLERANCE:
             fail(f"{name} aspect {ratio:.4f} is off {ASPECT}:1")
-    area = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith(("FILLER", "DECAP")):
-            continue
-        area += master.getWidth() * master.getHeight()
-    utilization = 100.0 * area / (core.dx() * core.dy())
-    note(f"utilization {utilization:.2f} %")
+    utilization = 100.0 * sum(areas.values()) / (core.dx() * core.dy())
+    note(f"utilization {utilization:.2f} % (cells {areas['cells'] / dbu ** 2:.0f}, taps {areas['taps'] / dbu ** 2:.0f}, "
+         f"macros {areas['macros'] / dbu ** 2:.0f} um2)")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.2f} % is outside {UTILIZATION} +/- {UTILIZATION_TOLERANCE} %")
+
+
+def census(block):
+    """Areas and counts as sign-off takes them. Cells are row cells with a
+    signal pin, so fill, decap and taps fall out of the count."""
+    areas = {"cells": 0, "taps": 0, "macros": 0}
+    counts = {"cells": 0, "slvt": 0, "other": 0}
+    signals = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        kind = master.getType()
+        name = master.getName()
+        if name not in signals:
+            signals[name] = any(mterm.getSigType() not in ("POWER", "GROUND") for mterm in master.getMTerms())
+        box = inst.getBBox()
+        area = box.getDX() * box.getDY()
+        if kind.startswith("BLOCK"):
+            areas["macros"] += area
+        elif kind.startswith("CORE") and signals[name]:
+            areas["cells"] += area
+            counts["cells"] += 1
+            counts["slvt"] += name.endswith("_SL")
+        elif "WELLTAP" in kind and inst.isPlaced():
+            areas["taps"] += area
+        else:
+            counts["other"] += 1
+    return areas, counts
+
+
+def check_flavours(counts):
+    share = 100.0 * counts["slvt"] / max(1, counts["cells"])
+    note(f"SLVT {counts['slvt']} of {counts['cells']} cells, {share:.2f} % "
+         f"({counts['other']} fill, decap and other physical cells left out)")
+    if counts["cells"] == 0:
+        fail("no standard cell found")
+    elif share > SLVT_LIMIT:
+        fail(f"SLVT share {share:.2f} % is over {SLVT_LIMIT} %")
 
 
 def on_track(block, layer, value, horizontal):
@@ -292,12 +352,21 @@ def check_wires(block, top):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > top:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            elif opcode == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
+            elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                layer = decoder.getLayer()
+            else:
+                continue
+            if layer.getRoutingLevel() > top:
                 fail(f"net {net.getName()} is routed on {layer.getName()}")
                 break
 
@@ -374,8 +443,8 @@ def walk_forward(net):
                 continue
             found.append(iterm)
             inst = iterm.getInst()
-            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
-                output = inst.findITerm("Y").getNet()
+            if is_repeater(inst):
+                output = output_net(inst)
                 if output is not None:
                     pending.append(output)
     return found
@@ -384,10 +453,11 @@ def walk_forward(net):
 # ── Main ─────────────────────────────────────────────────────────────
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_floorplan.py PLACED.odb")
-        return 2
-    path = Path(sys.argv[1])
+    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser.add_argument("--final", action="store_true", help="judge the routed layout, with the SLVT share")
+    parser.add_argument("database", help="placed or final .odb")
+    arguments = parser.parse_args()
+    path = Path(arguments.database)
     if not path.is_file():
         print(f"FAIL  {path} does not exist")
         return 1
@@ -396,9 +466,12 @@ def main():
     block = db.getChip().getBlock()
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
-    print(f"Floorplan and scan check of {path}")
+    print(f"{'Final layout' if arguments.final else 'Floorplan'} and scan check of {path}")
     top = check_settings()
-    check_outline(block, dbu)
+    areas, counts = census(block)
+    check_outline(block, dbu, areas)
+    if arguments.final:
+        check_flavours(counts)
     check_macros(block, tech, dbu)
     check_pins(block, top)
     check_wires(block, top)

@@ -1,0 +1,158 @@
+# ──────────────────────────────────────────────────────────────────────
+#  eco.tcl · srde timing and electrical ECO on the routed database
+# ──────────────────────────────────────────────────────────────────────
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stages   build/srde/stages
+set reports  build/srde/reports
+file mkdir $reports
+
+# ── Setup ────────────────────────────────────────────────────────────
+
+source build/kit/grade.tcl
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $grade(slow_libs) {
+  read_liberty -corner slow $lib
+}
+foreach lib $grade(fast_libs) {
+  read_liberty -corner fast $lib
+}
+read_db $stages/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $grade(dont_use_layout)
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+read_spef -corner slow $stages/5_2_route.spef
+read_spef -corner fast $stages/5_2_route.spef
+
+proc eco_summary {title} {
+  set lines [list $title \
+    [format "  Setup WNS       %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    [format "  Setup TNS       %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    [format "  Hold WNS        %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    [format "  Hold TNS        %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] \
+    [format "  Slew misses     %8d" [sta::max_slew_violation_count]] \
+    [format "  Cap misses      %8d" [sta::max_capacitance_violation_count]]]
+  return [join $lines "\n"]
+}
+
+set report [open $reports/5_3_eco.rpt w]
+puts $report "srde ECO on the routed database, both corners, extracted parasitics"
+puts $report ""
+puts $report [eco_summary "Before"]
+
+# ── Snapshot ─────────────────────────────────────────────────────────
+
+# Every instance's place and cell, and every net's pin count, so that the
+# nets touched by the repair can be found afterwards.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [llength [$net getITerms]]
+}
+
+# ── Repair ───────────────────────────────────────────────────────────
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+# Shift paths, the chain inputs above all, are repaired for hold with
+# both enables set as in shift. The shift constraints cannot be read in
+# this session, since their port budgets would replace the ones set from
+# a reference pin. The chain inputs have no setup budget in the
+# functional constraints, so setup misses are allowed in this pass.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Only new and changed cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires go on every net of a changed cell and on every net whose pins
+# changed, and the router lays them again.
+set dirty {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+    dict set dirty $name $net
+  }
+}
+# Trunk nets that the router took below M6 are routed again as well.
+set status [catch {exec python3 scripts/clock_layers.py $stages/5_2_route.odb} layers]
+if {![regexp {clock_layers: (PASS|FAIL)} $layers]} {
+  utl::error FLW 940 "The clock layer check did not run: $layers"
+}
+set trunk_misses 0
+foreach line [split $layers "\n"] {
+  if {[regexp {^FAIL  (\S+): } $line -> name] && ![dict exists $dirty $name]} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set dirty $name $net
+      incr trunk_misses
+    }
+  }
+}
+
+puts $report ""
+puts $report [format "Changed cells   %8d" [llength $changed]]
+puts $report [format "Trunk nets off M6-M7 %3d" $trunk_misses]
+puts $report [format "Rerouted nets   %8d" [dict size $dirty]]
+
+if {[dict size $dirty] > 0} {
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} else {
+  global_route -end_incremental
+}
+global_connect
+write_db $stages/5_3_eco.odb
+
+# The slack after the ECO is read again from a fresh extraction at the
+# final stage; here the repaired nets carry estimates.
+puts $report ""
+puts $report [eco_summary "After, repaired nets estimated"]
+close $report
+puts [read [open $reports/5_3_eco.rpt]]

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ──────────────────────────────────────────────────────────────────────
+#  write_views.sh · srde hand-off views at every corner
+# ──────────────────────────────────────────────────────────────────────
+
+# Usage: [VIEW_DB=...] [VIEW_DEF=...] [VIEW_GDS=...] [VIEW_OUT=...]
+#        [VIEW_SPEF=...] scripts/write_views.sh, from the project root.
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export VIEW_DB=${VIEW_DB:-build/srde/stages/6_final.odb}
+export VIEW_OUT=${VIEW_OUT:-build/srde/views}
+def=${VIEW_DEF:-${VIEW_DB%.odb}.def}
+gds=${VIEW_GDS:-${VIEW_DB%.odb}.gds}
+logs=${VIEW_LOGS:-build/srde/logs}
+threads=${NUM_CORES:-8}
+openroad=${OPENROAD:-openroad}
+
+fail() {
+    echo "write_views: FAIL, $*" >&2
+    exit 1
+}
+
+views=(srde_slow.lib srde_fast.lib srde_typical.lib srde.lef srde.v srde.sdc srde_slow.spef srde.gds)
+
+# ── Inputs ────────────────────────────────────────────────────────────
+
+test -s "$VIEW_DB" || fail "no database at $VIEW_DB"
+test -s "$def" || fail "no DEF at $def"
+[[ $VIEW_DB -nt $def ]] && fail "$def is older than $VIEW_DB"
+
+mkdir -p "$VIEW_OUT" "$logs"
+for view in "${views[@]}"; do
+    rm -f "$VIEW_OUT/$view"
+done
+rm -f "$gds"
+
+# ── Timing views ──────────────────────────────────────────────────────
+
+# One session a corner. The extraction rules hold a single corner, so the
+# fast and typical sessions read the slow session's SPEF.
+given_spef=${VIEW_SPEF:-}
+for corner in slow fast typical; do
+    spef=$given_spef
+    if [[ $corner != slow && -z $spef ]]; then
+        spef=$VIEW_OUT/srde_slow.spef
+    fi
+    start=$(date +%s)
+    VIEW_CORNER=$corner VIEW_SPEF=$spef "$openroad" -exit -no_init -threads "$threads" \
+        -log "$logs/views_$corner.log" flow/views.tcl > /dev/null ||
+        fail "flow/views.tcl stopped at the $corner corner, see $logs/views_$corner.log"
+    echo "write_views: $corner corner, $(( $(date +%s) - start )) s"
+done
+
+# ── Layout ────────────────────────────────────────────────────────────
+
+# Sign-off reads the GDS beside the database, and the hand-off takes a copy.
+start=$(date +%s)
+scripts/stream_gds.sh "$def" "$gds" > "$logs/stream_gds.log" 2>&1 ||
+    fail "scripts/stream_gds.sh failed, see $logs/stream_gds.log"
+cp "$gds" "$VIEW_OUT/srde.gds"
+tail -n 1 "$logs/stream_gds.log"
+echo "write_views: GDS, $(( $(date +%s) - start )) s"
+
+# ── Check ─────────────────────────────────────────────────────────────
+
+for view in "${views[@]}"; do
+    test -s "$VIEW_OUT/$view" || fail "$VIEW_OUT/$view is missing or empty"
+done
+for corner in slow fast typical; do
+    grep -q "library (srde_$corner)" "$VIEW_OUT/srde_$corner.lib" ||
+        fail "$VIEW_OUT/srde_$corner.lib holds no library srde_$corner"
+done
+for view in "${views[@]}"; do
+    printf 'write_views: %-24s %12d bytes\n' "$view" "$(stat -c %s "$VIEW_OUT/$view")"
+done
