@@ -30,6 +30,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted"
 } else {
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
