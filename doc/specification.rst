@@ -555,19 +555,20 @@ groups of equal size, and each tap is placed at the centroid of its group.
 Each trunk buffer is placed at the centroid of the four buffers that it
 drives. A trunk buffer whose point falls inside the bulk of ``jacobi_rf``
 (the 10th to 90th percentile of its cell locations) is moved just outside
-it, so the trunk is drawn around the register file. The tree builder then
-adds one level of leaf buffers below each tap, in clusters of at most 20
-flops within 40 um. The cells are listed below.
+it, so the trunk is drawn around the register file. Below each tap the
+tree builder adds a subtree root and one level of leaf buffers, in
+clusters of at most 20 flops within 40 um. The cells are listed below.
 
 ==================  ========================  ===============
 Level               Cell                      Count
 ==================  ========================  ===============
 Root                ``BUFx16f_ASAP7_75t_L``   1
-Centre              ``BUFx16f_ASAP7_75t_L``   1
+Centre              ``BUFx24_ASAP7_75t_L``    1
 First trunk level   ``BUFx16f_ASAP7_75t_L``   4
 Second trunk level  ``BUFx12f_ASAP7_75t_L``   16
 Taps                ``BUFx12f_ASAP7_75t_L``   64
-Leaves              tree builder, LVT         about 6 a tap
+Tap subtree root    ``BUFx16f_ASAP7_75t_L``   64
+Leaves              tree builder, LVT         about 16 a tap
 ==================  ========================  ===============
 
 Every clock net that drives a clock buffer, from the root to the last

@@ -59,16 +59,19 @@ foreach inst [$block getInsts] {
 # Trunk buffers stay out of the bulk of the register file, whose wiring
 # is the densest in the block. axi_clk has a root and one tap.
 set keep_out [trunk_unit_box jacobi/register_file/]
-set taps [trunk_build clk 3 {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $keep_out]
+set taps [trunk_build clk 3 {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $keep_out]
 lappend taps {*}[trunk_build aclk 0 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {}]
 detailed_placement
 
 # ── Trees below the taps ─────────────────────────────────────────────
 
 # LVT buffers throughout, and leaf clusters small enough to hold the
-# 60 ps clock transition at the slow corner.
+# 60 ps clock transition at the slow corner. Below each tap the first
+# buffer drives about sixteen leaf buffers across the tap's area, and a
+# BUFx8 there gave up to 100 ps at the leaf inputs, so it is a BUFx16f.
 clock_tree_synthesis \
   -clk_nets $taps \
+  -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
