@@ -58,6 +58,43 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [llength [$net getITerms]]
 }
 
+# ── Port pins on tracks ──────────────────────────────────────────────
+
+# A port pin whose centre lies off its layer's tracks is moved onto the
+# nearest one and its net is routed again. The router found no on-grid
+# access to such pins (DRT-0421), and a top level would meet the same.
+proc eco_track {block layer horizontal value} {
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  return [expr {$first + round(double($value - $first) / $pitch) * $pitch}]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set snapped_x [expr {$horizontal ? $x : [eco_track $block $layer 0 $x]}]
+      set snapped_y [expr {$horizontal ? [eco_track $block $layer 1 $y] : $y}]
+      if {$snapped_x != $x || $snapped_y != $y} {
+        lappend moved_pins [list [$bterm getName] [$layer getName] \
+          [expr {double($snapped_x) / $dbu}] [expr {double($snapped_y) / $dbu}] \
+          [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+      }
+    }
+  }
+}
+foreach entry $moved_pins {
+  lassign $entry name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
 # ── Repair ───────────────────────────────────────────────────────────
 
 global_route -start_incremental
@@ -111,6 +148,11 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+foreach entry $moved_pins {
+  set net [[$block findBTerm [lindex $entry 0]] getNet]
+  dict set dirty [$net getName] $net
+}
+
 # Trunk nets that the router took below M6 are routed again as well.
 set status [catch {exec python3 scripts/clock_layers.py $stages/5_2_route.odb} layers]
 if {![regexp {clock_layers: (PASS|FAIL)} $layers]} {
@@ -129,6 +171,7 @@ foreach line [split $layers "\n"] {
 
 puts $report ""
 puts $report [format "Changed cells   %8d" [llength $changed]]
+puts $report [format "Port pins moved onto tracks %d" [llength $moved_pins]]
 puts $report [format "Trunk nets off M6-M7 %3d" $trunk_misses]
 puts $report [format "Rerouted nets   %8d" [dict size $dirty]]
 

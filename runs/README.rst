@@ -17,6 +17,9 @@ place-1    placement    -23.9     -0.21       not run    not run   n/a    14,530
 place-2    global pl.   stopped   stopped     not run    not run   n/a    n/a          timing-driven placement, over 30 min
 place-3    repair       -364      -53.9       not run    not run   n/a    n/a          synthesis buffer chains on the sign nets
 cts-1      clock tree   -195      n/a         -33.3      not run   n/a    n/a          place-1 database, skew 163 ps, trial only
+place-4    placement    -172.8    -1.71       not run    not run   n/a    14,192       syn-2, 54 min, 50.9%; only chain ports fail
+cts-2      clock tree   0.0       0.0         4.5        not run   n/a    n/a          scripted trunk, 983 clock pins over 60 ps
+cts-3      clock tree   0.0       0.0         4.7        not run   n/a    n/a          BUFx16f subtree roots, 18 pins over, skew 41 ps
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1.

@@ -40,6 +40,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and their chains are added in layout, and functional operation holds test_mode and scan_en low"
 
+# ── Structure ────────────────────────────────────────────────────────
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every access completes with OKAY, including writes and reads of unlisted addresses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are 16 bits wide on word addresses, so the byte offset, the upper half of the write data and its strobes are ignored"
+
 # ── Resets ───────────────────────────────────────────────────────────
 
 [[crossing]]
@@ -47,9 +62,3 @@ scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "each reset port enters its own two-stage synchronizer, which asserts and releases on the clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["scan_shift"]
-reason = "in shift the synchronizers are bypassed and the reset ports are held inactive by the tester"
