@@ -235,10 +235,16 @@ proc port_bits {block pattern} {
 }
 
 # Pins are 0.192 um long, so their centres sit 0.096 um inside the die.
+# West and east pins are centred on M4 tracks, since the router finds no
+# on-grid access to a pin between two tracks.
 proc place_row {names layer edge start pitch} {
   set index 0
   foreach name $names {
-    set position [um [expr {$start + $index * $pitch}]]
+    set position [expr {$start + $index * $pitch}]
+    if {$edge ne "north"} {
+      set position [expr {$::m4_offset + (($position - $::m4_offset) / $::m4_pitch) * $::m4_pitch}]
+    }
+    set position [um $position]
     switch $edge {
       west  { place_pin -pin_name $name -layer $layer -location [list 0.096 $position] -pin_size {0.192 0.024} }
       east  { place_pin -pin_name $name -layer $layer -location [list [um [expr {$::die_ux - 96}]] $position] -pin_size {0.192 0.024} }

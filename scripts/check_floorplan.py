@@ -308,6 +308,7 @@ def check_pins(block, top):
         "north": ["test_mode", "scan_en"] + scan_pairs + ["rst_n", "clk", "aclk", "aresetn"] + axi,
     }
     placed = {"west": [], "east": [], "north": [], "south": [], "inside": []}
+    off_track = []
     supply_layers = set()
     for bterm in block.getBTerms():
         pins = bterm.getBPins()
@@ -322,9 +323,14 @@ def check_pins(block, top):
         position = box.yMin() if side in ("west", "east") else box.xMin()
         placed[side].append((position, bterm.getName()))
         for shape in pins[0].getBoxes():
-            level = shape.getTechLayer().getRoutingLevel()
+            layer = shape.getTechLayer()
+            level = layer.getRoutingLevel()
             if level > top or level < 1:
-                fail(f"port {bterm.getName()} is on {shape.getTechLayer().getName()}, above M{top}")
+                fail(f"port {bterm.getName()} is on {layer.getName()}, above M{top}")
+            horizontal = layer.getDirection() == "HORIZONTAL"
+            center = (shape.yMin() + shape.yMax()) // 2 if horizontal else (shape.xMin() + shape.xMax()) // 2
+            if not on_track(block, layer, center, horizontal):
+                off_track.append(bterm.getName())
     for side, order in expected.items():
         found = [name for _, name in sorted(placed[side])]
         if sorted(found) != sorted(order):
@@ -335,6 +341,10 @@ def check_pins(block, top):
             fail(f"{side} edge order breaks at {found[index]} (expected {order[index]})")
         else:
             note(f"{side} edge: {len(found)} ports in order")
+    if off_track:
+        fail(f"{len(off_track)} port pins lie off their layer's tracks: {' '.join(sorted(off_track, key=natural)[:8])}")
+    else:
+        note("every signal port pin is centred on a track")
     if supply_layers != {"M8", "M9"}:
         fail(f"supply pins are on {' '.join(sorted(supply_layers)) or 'no layer'}, not on the M8 and M9 mesh")
     for side in ("south", "inside"):

@@ -9,10 +9,14 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # ── Views ────────────────────────────────────────────────────────────
 
+# The stage folder can be pointed at another build with -D stages=PATH.
+[vars]
+stages = "build/srde/stages"
+
 [files]
 synth = "build/srde/results/asap7/srde/base/1_2_yosys.v"
-odb   = "build/srde/stages/6_final.odb"
-gds   = "build/srde/stages/6_final.gds"
+odb   = "$stages/6_final.odb"
+gds   = "$stages/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"

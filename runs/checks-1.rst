@@ -1,0 +1,40 @@
+=========================================
+checks-1: the own checks on a bad input
+=========================================
+
+Each of the project's own checks was run once on an input that it must
+reject, and once on one that it must pass. The inputs were the databases
+of runs place-1 and cts-1 (the older netlist, 7,143 flops), copies of them
+changed in memory, and a scratch run of the flow's example design ``gcd``
+on ASAP7, which served only as a routed database with a clock tree and is
+not part of this project.
+
+=======================  ==========================================  ======================================================
+Check                    Bad input                                   Result
+=======================  ==========================================  ======================================================
+``clock_report.tcl``     the trial tree of run cts-1                 FAIL, worst slew 114.0 ps, 352 pins over 60 ps
+``clock_layers.py``      ``gcd`` routed with the stock clock layers  FAIL 2 nets, 7.7 and 8.4 um of trunk on M2 to M5
+``clock_layers.py``      ``gcd`` with the trunk held to M6 and M7    FAIL 1 net, a 2.85 um low-layer jumper between two buffers
+``clock_layers.py``      the same after that net was routed again    PASS, stubs 1.06 um in all
+``check_floorplan.py``   cts-1 with every third LVT cell on SLVT     FAIL, SLVT 30.1% over 28%
+``check_floorplan.py``   chain gates driven by ``scan_en``           FAIL, all eight chains
+``check_floorplan.py``   the global route of run route-1             FAIL, 246 port pins off their layer's tracks
+``scan_flush.py``        place-1 netlist, ``--break-chain 3``        FAIL, chain 3 broken at flop 504, 286 of 568 bits wrong
+``scan_flush.py``        place-1 netlist, ``--break-enable 5``       FAIL, 1,072 of 1,072 bits unknown on chain 5
+``scan_flush.py``        place-1 and cts-1 netlists as they are      PASS, chains of 1,008 to 1,009 flops and one of 85
+``reset_x_check.sh``     reset taken off ``axi_bvalid``              FAIL (commit 752617a; also off ``snap_ready``)
+=======================  ==========================================  ======================================================
+
+The ``gcd`` run also showed how the router treats the clock layers. Global
+routing holds every clock net that drives no register to the clock range
+(M6 and M7), but detailed routing takes the guides as a preference and
+joined two buffers 2.2 um apart on M2 to M5. The ECO stage therefore reads
+the clock-layer report of the routed database and routes every trunk net
+that left M6 and M7 again.
+
+The scan flush check simulates only the cells that feed a scan input, scan
+enable or clock pin, since a simulation of the whole netlist took 459 s for
+56,753 cells. Flop data inputs are left floating there, so a flop that fails
+to take its scan input turns unknown. Two neighbouring scan inputs swapped
+in a copy of the netlist were found only by the count of flops in no chain,
+because the shorter chain still shifts correctly.
