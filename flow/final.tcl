@@ -16,9 +16,10 @@ read_db $stages/5_3_eco.odb
 
 # ── Fill ─────────────────────────────────────────────────────────────
 
-# Plain fillers only, because decap cells placed after routing can break
+# Plain fillers of each flavour, since a row takes the implant of its
+# neighbours, and no decap cells, which placed after routing can break
 # spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
