@@ -8,9 +8,10 @@ Horsham-SRDE integration
 The block ``srde`` is one flat ASAP7 layout with ten fakeram macros, designed
 for 850 MHz at the slow corner with aging derates. Its function, ports and
 registers are given in Horsham-SRDE specification and Horsham-SRDE
-interface. The views below are to be built from the routed database by the
-final stage. That stage and the routing stage are first drafts that have
-not been run, so none of these views exists yet.
+interface. The views below are built from the final database by
+``scripts/write_views.sh``, one openroad session a corner. They were first
+built from the layout of run route-1, which is not signed off (see the
+README), so they serve for early integration only.
 
 ========  ==================================================================
 View      Content
@@ -20,7 +21,8 @@ GDS       the layout, with the fakeram macros as cells that have no drawn
           content, because the kit provides none
 LEF       the abstract, with the pins in the order of section 2, supply pins
           on M8 and M9, and obstructions on M1 to M7
-Liberty   the block's timing model at the slow and fast corners
+Liberty   the block's timing model at the slow, fast and typical corners,
+          written without the SDC's driving cells
 Netlist   the final Verilog netlist after scan insertion and routing
 SPEF      the extracted parasitics at each corner
 SDC       the constraints by mode (``func`` and ``scan_shift``) with derates
@@ -114,7 +116,11 @@ buffer level.
 ======
 
 The block has eight scan chains, stitched by location after synthesis. Chain
-i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by
+i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain input and output
+passes an AND gate with ``test_mode``, so in functional mode ``scan_out`` is
+low. The scan flops have only an inverted output, so a chain with an odd
+number of flops shifts out the complement of what was shifted in; the
+lengths are printed by ``scripts/scan_flush.py``. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``aclk``, so no chain changes clock. Shift runs at
 100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, and the port
 delays in shift are 5 ns of the 10 ns period each way. In functional mode

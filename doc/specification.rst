@@ -507,8 +507,11 @@ Total                                       19,452
 Core at 52%                                 37,405
 ==========================================  ==========
 
-At 1.4:1 and a whole number of rows this gives a core of 228.3 x 163.1 um
-(604 rows) and a die of 234.4 x 167.4 um. The rows count is chosen so that
+Placement repair and the clock tree add cells, so the floorplan sizes the
+core for this total plus a 6% growth allowance. At 1.4:1 and a whole
+number of rows this gives a core of 234.36 x 167.40 um (620 rows) and a die
+of 240.41 x 171.72 um (41,283 um2). The areas measured on the final layout
+are given in the record of run signoff-1. The rows count is chosen so that
 the north memories keep their M4 pins on track. The memories are placed as listed below, and the logic
 follows the data from west to east.
 
@@ -734,7 +737,15 @@ paired iteration, since it accepts a pivot each cycle. The ESPRIT stage keeps
 and CORDIC. Narrowing that datapath is the first candidate for a smaller
 block.
 
-15 Verification plan
+15 RTL freeze
+=============
+
+The RTL is frozen at the state of the repository that made run route-1,
+whose logic is that of the angle unit's rewrite. A later change to the RTL
+needs a reason from a report, a review or a failing test, named with the
+change.
+
+16 Verification plan
 ====================
 
 The testbench is self-checking and is written from this specification and

@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 cts-2 and cts-3: the scripted trunk on the full block
-====================================================
+=====================================================
 
 The tree stage was rewritten after run cts-1. A script builds the
 ``core_clk`` trunk (root below ``clk``, centre buffer, two levels of four,
@@ -43,18 +43,18 @@ subtree root to BUFx16f and the centre buffer to BUFx24::
     core_clk     270.4 .. 311.3 ps, mean 282.7, skew 40.9 ps
     axi_clk      265.7 .. 269.8 ps, mean 267.7, skew  4.2 ps (five balance buffers)
 
-=====================  ===========  ===========
-Figure                 cts-2        cts-3
-=====================  ===========  ===========
-Worst clock slew       100.0 ps     66.8 ps
-Pins over 60 ps        983          18
-core_clk insertion     292..335 ps  270..311 ps
-core_clk skew          42.6 ps      40.9 ps
-Setup WNS after repair 0.0 ps       0.0 ps
-Hold WNS after repair  4.5 ps       4.7 ps
-Hold buffers           2,144        1,837
-Run time               14 min       13 min
-=====================  ===========  ===========
+======================  ===========  ===========
+Figure                  cts-2        cts-3
+======================  ===========  ===========
+Worst clock slew        100.0 ps     66.8 ps
+Pins over 60 ps         983          18
+core_clk insertion      292..335 ps  270..311 ps
+core_clk skew           42.6 ps      40.9 ps
+Setup WNS after repair  0.0 ps       0.0 ps
+Hold WNS after repair   4.5 ps       4.7 ps
+Hold buffers            2,144        1,837
+Run time                14 min       13 min
+======================  ===========  ===========
 
 The remaining slew misses are on the centre net, whose four branches run
 about 70 um each; they are judged again on extracted parasitics after

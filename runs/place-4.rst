@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 place-4: placement of the syn-2 netlist with allowance
-=====================================================
+======================================================
 
 The syn-2 netlist (the angle unit with its speculative second iteration)
 was taken through the floorplan with the 6% growth allowance, the grid,
