@@ -19,6 +19,7 @@ Check                    Bad input                                   Result
 ``check_floorplan.py``   cts-1 with every third LVT cell on SLVT     FAIL, SLVT 30.1% over 28%
 ``check_floorplan.py``   chain gates driven by ``scan_en``           FAIL, all eight chains
 ``check_floorplan.py``   the global route of run route-1             FAIL, 246 port pins off their layer's tracks
+``check_floorplan.py``   global placement of the fixed floorplan     PASS, in a CI rehearsal in a fresh clone
 ``scan_flush.py``        place-1 netlist, ``--break-chain 3``        FAIL, chain 3 broken at flop 504, 286 of 568 bits wrong
 ``scan_flush.py``        place-1 netlist, ``--break-enable 5``       FAIL, 1,072 of 1,072 bits unknown on chain 5
 ``scan_flush.py``        place-1 and cts-1 netlists as they are      PASS, chains of 1,008 to 1,009 flops and one of 85

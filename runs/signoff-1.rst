@@ -33,7 +33,8 @@ drc             154 markers of M6.W.2 (maximum vertical M6 width 640 nm) near (1
 rtl             1,828 of 9,544 register next states differ from the RTL and 16 memory inputs of
                 ``queue/bank[4]`` and ``bank[1]``; 1,632 RTL registers and 1,618 netlist registers
                 have no partner by name
-ir              VDD drops 6.24% (43.7 mV of 0.7 V) at 89.6 mW of workload power, against 2%
+ir              6.24% on VDD and 5.74% on VSS (43.7 and 40.2 mV) at 89.6 mW of workload power,
+                against 2%, worst at ``queue/header_high`` (30.3, 82.9) um
 routing         see below
 ==============  ===================================================================================
 

@@ -42,7 +42,7 @@ measured figure and names the run that gave it.
 | Clock slew | 60 ps | 71.1 ps worst at SS, 30 pins over (miss) | signoff-1 (own clock report) |
 | Clock trunk on M6 and M7 | only stubs below | 170 of 216 trunk nets with wire below M6 (miss) | signoff-1 (own layer report) |
 | Data slew | 120 ps | 238 ps on the scan enable tree, 261 pins over (miss) | signoff-1 |
-| Static IR drop per rail | 2% | VDD 6.24% at 89.6 mW (miss) | signoff-1 |
+| Static IR drop per rail | 2% | VDD 6.24%, VSS 5.74% at 89.6 mW, worst at the upper header memory (miss) | signoff-1 |
 | DRC, LVS, antennas | clean | DRC 154 M6.W.2 markers (miss); LVS clean; the kit has no antenna rules | signoff-1 |
 | Routing | no violation | no overflow; 1 M4 spacing marker left by the router (miss); the sign-off routing check is in signoff-1 | route-1, signoff-1 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-1 (scan flush) |
