@@ -10,7 +10,11 @@ layout, because detailed routing ended too late in the session for another
 routing pass, so the final stage read the routed database directly, from a
 scratch copy of the project whose stage folder the run took with
 ``-D stages=...``. Both modes ran at SS, TT and FF with the aging derates.
-The run took 32 minutes at twelve jobs.
+Every check but one ended within 39 minutes at twelve jobs. The routing
+check, which reruns the router's checker tile by tile, had found markers in
+its first tiles (70, 90 and 43 in the tiles around (150, 55) um, mostly M2
+end-of-line keep-out) and was still running after 50 minutes when the
+session ended, so the run gave no verdict and wrote no ``runs/signoff.csv``.
 
 The pending list in force when the run started still held rows for
 structure, antenna, placement, equivalence, crossings, grid, gatesim,
@@ -35,7 +39,8 @@ rtl             1,828 of 9,544 register next states differ from the RTL and 16 m
                 have no partner by name
 ir              6.24% on VDD and 5.74% on VSS (43.7 and 40.2 mV) at 89.6 mW of workload power,
                 against 2%, worst at ``queue/header_high`` (30.3, 82.9) um
-routing         see below
+routing         not finished; markers found in the first tiles checked (see above)
+record          not written, since the run did not end
 ==============  ===================================================================================
 
 The hold misses in scan_shift are at one chain input whose first flop is

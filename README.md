@@ -11,9 +11,10 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 
 **Status: not signed off.** The RTL, model and testbench are complete and
 pass, and the RTL is frozen (section "RTL freeze" below). The block has
-been taken through placement, a scripted clock tree, routing, an ECO stage,
-fill and GDS at full size, and a whole `signoff run` has been made on the
-routed and streamed layout (run signoff-1). Every check that fails there is
+been taken through placement, a scripted clock tree, routing, fill and GDS
+at full size (the ECO stage is written but was not run on this layout), and a whole `signoff run` has been made on the
+routed and streamed layout (run signoff-1), in which every check but the
+routing check ended. Every check that fails there is
 listed with its figure and cause in `signoff/pending`. The bench figures
 come from the RTL of commit `07bdb66`, the layout runs from the RTL that is
 frozen, and each run is recorded in `runs/`.
@@ -44,7 +45,7 @@ measured figure and names the run that gave it.
 | Data slew | 120 ps | 238 ps on the scan enable tree, 261 pins over (miss) | signoff-1 |
 | Static IR drop per rail | 2% | VDD 6.24%, VSS 5.74% at 89.6 mW, worst at the upper header memory (miss) | signoff-1 |
 | DRC, LVS, antennas | clean | DRC 154 M6.W.2 markers (miss); LVS clean; the kit has no antenna rules | signoff-1 |
-| Routing | no violation | no overflow; 1 M4 spacing marker left by the router (miss); the sign-off routing check is in signoff-1 | route-1, signoff-1 |
+| Routing | no violation | no overflow; 1 M4 spacing marker left by the router; the sign-off routing check found markers in its first tiles and did not finish (miss) | route-1, signoff-1 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-1 (scan flush) |
 
 ## RTL freeze
