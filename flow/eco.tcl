@@ -98,7 +98,12 @@ foreach entry $moved_pins {
 # ── Repair ───────────────────────────────────────────────────────────
 
 global_route -start_incremental
+# The functional constraints hold test_mode and scan_en constant, so the
+# scan enable tree would be skipped by the electrical repair (signoff-1:
+# 238 ps at its buffers). The case analysis is lifted for that repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 # Shift paths, the chain inputs above all, are repaired for hold with
