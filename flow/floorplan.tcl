@@ -178,8 +178,12 @@ set header_height [$header_master getHeight]
 set header_x [expr {$core_lx + int(round(20000.0 / $site)) * $site}]
 set band_middle [expr {($core_ly + $core_uy) / 2}]
 set header_y [expr {(($band_middle - $header_height) / $m4_pitch) * $m4_pitch}]
+# They stand 20 M4 pitches (0.96 um) apart: abutted, the router left an
+# M4 spacing marker between the lower memory's top obstruction and an
+# access wire of the upper memory's bottom pin (route-1, at 23.00, 85.82).
+set header_gap [expr {20 * $m4_pitch}]
 foreach header $headers offset {0 1} {
-  place_macro -macro_name $header -location [list [um $header_x] [um [expr {$header_y + $offset * $header_height}]]] -orientation R0
+  place_macro -macro_name $header -location [list [um $header_x] [um [expr {$header_y + $offset * ($header_height + $header_gap)}]]] -orientation R0
 }
 
 # Every memory must end up exactly where it was planned. place_macro

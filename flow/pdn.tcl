@@ -30,14 +30,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M8 -width 1.0   -spacing 1.0   -pitch 21.6 -offset 5.4  -extend_to_boundary
+# M8 at half the M9 pitch: signoff-1 read 6.24% of static drop at the
+# header memories, which lay between two M8 pairs 21.6 um apart and were
+# fed over 10 um of 0.12 um M5. M8 carries no signals, so the denser
+# straps cost only the via stacks through M6 and M7.
+add_pdn_stripe -grid core -layer M8 -width 1.0   -spacing 1.0   -pitch 10.8 -offset 5.4  -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.0   -spacing 1.0   -pitch 21.6 -offset 5.4  -extend_to_boundary
 
 # Cut pitches keep the stacked V6 and V7 arrays and the V8 arrays at
 # the deck's spacing, which pdngen's defaults break.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# At most seven cuts a column keep the stack's M6 pad at 0.52 um, under
+# the deck's 640 nm maximum M6 width; thirteen cuts across the 1 um M8
+# strap gave 0.99 um pads and 154 M6.W.2 markers in signoff-1.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7 -max_columns 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ── Memory grids ─────────────────────────────────────────────────────
