@@ -21,7 +21,7 @@ place-4    placement    -172.8    -1.71       not run    not run   n/a    14,192
 cts-2      clock tree   0.0       0.0         4.5        not run   n/a    n/a          scripted trunk, 983 clock pins over 60 ps
 cts-3      clock tree   0.0       0.0         4.7        not run   n/a    n/a          BUFx16f subtree roots, 18 pins over, skew 41 ps
 route-1    routing      -0.2      -0.0003     5.0        0         1      14,838       global route with repair, 64 router passes, 145 min
-signoff-1  sign-off     met       met         -13.9      0         1      14,699       no ECO, routing check unfinished; misses listed
+signoff-1  sign-off     met       met         -13.9      0         1      14,699       no ECO; FAIL, misses listed, record written
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad

@@ -11,10 +11,14 @@ routing pass, so the final stage read the routed database directly, from a
 scratch copy of the project whose stage folder the run took with
 ``-D stages=...``. Both modes ran at SS, TT and FF with the aging derates.
 Every check but one ended within 39 minutes at twelve jobs. The routing
-check, which reruns the router's checker tile by tile, had found markers in
-its first tiles (70, 90 and 43 in the tiles around (150, 55) um, mostly M2
-end-of-line keep-out) and was still running after 50 minutes when the
-session ended, so the run gave no verdict and wrote no ``runs/signoff.csv``.
+check, which reruns the router's checker tile by tile, took 55 minutes: its
+first tiles showed markers (70, 90 and 43 around (150, 55) um, mostly M2
+end-of-line keep-out) that went away when it checked those tiles again in
+smaller parts, and it ended with 0 opens, 0 shorts and the one M4 spacing
+marker that the router had left. The run ended with the verdict FAIL and
+wrote ``runs/signoff.csv`` (``--record``), whose figures are this run's.
+(The end of the run was read in its report after the session in which it
+was started; the first version of this record called it unfinished.)
 
 The pending list in force when the run started still held rows for
 structure, antenna, placement, equivalence, crossings, grid, gatesim,
@@ -39,8 +43,8 @@ rtl             1,828 of 9,544 register next states differ from the RTL and 16 m
                 have no partner by name
 ir              6.24% on VDD and 5.74% on VSS (43.7 and 40.2 mV) at 89.6 mW of workload power,
                 against 2%, worst at ``queue/header_high`` (30.3, 82.9) um
-routing         not finished; markers found in the first tiles checked (see above)
-record          not written, since the run did not end
+routing         1 M4 spacing marker, ``queue/header_low_read[0]`` against the abutting memory
+                ``queue/header_high`` at (23.02, 85.85) um; 0 opens and 0 shorts in 109,311 nets
 ==============  ===================================================================================
 
 The hold misses in scan_shift are at one chain input whose first flop is
@@ -50,9 +54,13 @@ not on extracted parasitics. The func miss is 0.4 ps on a chain link. The
 scan enable tree is held constant by case analysis in the flow's repair
 sessions, so ``repair_design`` never sized it; it needs to be repaired
 with the case analysis lifted, as placement does. The M6 width markers lie
-where the grid's via stacks from M5 to M8 cross M6; the likely cause is a
-via array whose M6 enclosure is wider than the rule allows, to be confirmed
-in the markers' file. The RTL comparison matches registers by name, and
+on the grid's via stacks from M5 to M8: the markers are 0.054 um wide and
+0.99 um tall, the M6 pad of pdngen's 13-cut V5 array across the 1 um M8
+strap (read from the database's via definitions), while M6.W.2 allows
+640 nm. The static drop is worst at the two header memories, which sat
+between M8 pairs 21.6 um apart (73.9 and 95.5 um) and drew their current
+through about 10 um of 0.12 um M5; the worst standard cells, just below
+them, read 3%, and all but 500 cells read under 2%. The RTL comparison matches registers by name, and
 synthesis renamed the registers of the ESPRIT CORDIC and merged or renamed
 the slot bits of ``result.estimate``; the final netlist was proved equal to
 the synthesized one (equiv passes), and the gate-level bench passes on both.
