@@ -269,6 +269,57 @@ proc trunk_balance {port clock reference cell tolerance limit} {
   return $limit
 }
 
+# ── Subtree roots ───────────────────────────────────────────────────
+
+# Splits every buffer below a tap that drives more than the limit into
+# itself and a copy, each over one half of its loads, cut at the median
+# across their wider spread. A BUFx16f driving sixteen leaf buffers
+# over a tap's area gave up to 71 ps at the leaf inputs after routing.
+proc trunk_split_roots {nets limit} {
+  set block [trunk_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach sink [trunk_sinks $net] {
+      set root [[lindex $sink 0] getInst]
+      set out [[$root findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set loads [trunk_sinks $out]
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+      set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+      lassign [trunk_split $loads 1 $axis] kept moved
+      set cell [[$root getMaster] getName]
+      trunk_buffer [$root getName]_split $cell $net [lmap load $moved {lindex $load 0}] [trunk_center $moved]
+      lassign [trunk_center $kept] x y
+      $root setLocation [expr {int($x)}] [expr {int($y)}]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Puts two buffers of the cell on the net, each driving one half of its
+# loads from their centre. The centre buffer's four long arms gave 67 ps
+# at the first trunk level.
+proc trunk_insert_level {name cell} {
+  set net [[trunk_block] findNet $name]
+  set loads [trunk_sinks $net]
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set index 0
+  foreach half [trunk_split $loads 1 $axis] {
+    trunk_buffer ${name}_half_$index $cell $net [lmap load $half {lindex $load 0}] [trunk_center $half]
+    incr index
+  }
+}
+
 # ── Memory clocks ────────────────────────────────────────────────────
 
 proc trunk_is_leaf {inst} {

@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 set keep_out [trunk_unit_box jacobi/register_file/]
 set taps [trunk_build clk 3 {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $keep_out]
 lappend taps {*}[trunk_build aclk 0 {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {}]
+trunk_insert_level clk_trunk_0_0_net BUFx16f_ASAP7_75t_L
 detailed_placement
 
 # ── Trees below the taps ─────────────────────────────────────────────
@@ -78,6 +79,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
+puts "Subtree roots split: [trunk_split_roots $taps 8]"
 detailed_placement
 
 # ── Balance and memory leaves ────────────────────────────────────────
