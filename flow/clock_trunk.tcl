@@ -282,10 +282,11 @@ proc trunk_split_roots {nets limit} {
     set net [$block findNet $name]
     foreach sink [trunk_sinks $net] {
       set root [[lindex $sink 0] getInst]
-      set out [[$root findITerm Y] getNet]
-      if {$out eq "NULL"} {
+      set output [$root findITerm Y]
+      if {![string match BUF* [[$root getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
       }
+      set out [$output getNet]
       set loads [trunk_sinks $out]
       if {[llength $loads] <= $limit} {
         continue
