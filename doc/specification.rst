@@ -552,25 +552,32 @@ room for wire.
 
 The ``core_clk`` trunk is built by script before the tree builder runs. A
 root buffer sits just inside the core below ``clk`` on the north edge and
-drives a centre buffer, which drives two levels of four buffers and then 64
-taps. The flops are split at the median, alternately in x and y, into 64
+drives a centre buffer, which drives two half buffers, each over two of
+the four buffers of the first trunk level, and then a second level of four
+and 64 taps. The flops are split at the median, alternately in x and y, into 64
 groups of equal size, and each tap is placed at the centroid of its group.
 Each trunk buffer is placed at the centroid of the four buffers that it
 drives. A trunk buffer whose point falls inside the bulk of ``jacobi_rf``
 (the 10th to 90th percentile of its cell locations) is moved just outside
 it, so the trunk is drawn around the register file. Below each tap the
 tree builder adds a subtree root and one level of leaf buffers, in
-clusters of at most 20 flops within 40 um. The cells are listed below.
+clusters of at most 20 flops within 40 um. A subtree root that drives more
+than eight leaf buffers is then split into itself and a copy, each over
+one half of the leaves and placed at their centroid. The half buffers and
+the split roots keep each of those nets to a 60 ps transition, which the
+centre's four arms and a subtree root over sixteen leaves broke by up to
+11 ps in run route-1. The cells are listed below.
 
 ==================  ========================  ===============
 Level               Cell                      Count
 ==================  ========================  ===============
 Root                ``BUFx16f_ASAP7_75t_L``   1
 Centre              ``BUFx24_ASAP7_75t_L``    1
+Centre halves       ``BUFx16f_ASAP7_75t_L``   2
 First trunk level   ``BUFx16f_ASAP7_75t_L``   4
 Second trunk level  ``BUFx12f_ASAP7_75t_L``   16
 Taps                ``BUFx12f_ASAP7_75t_L``   64
-Tap subtree root    ``BUFx16f_ASAP7_75t_L``   64
+Tap subtree root    ``BUFx16f_ASAP7_75t_L``   64, and a copy where split
 Leaves              tree builder, LVT         about 16 a tap
 ==================  ========================  ===============
 
@@ -613,7 +620,21 @@ The grid uses M1 and M2 rails, M5 straps that also cross the memories' M4
 supply pins, and an M8 and M9 mesh that forms the block's supply pins. M6 and
 M7 carry no straps, only the via stacks from M5 to M8, so that the clock
 trunks and the register-file selects keep those layers. Signals are limited
-to M1 to M7.
+to M1 to M7. The straps are listed below.
+
+=====  ==========  ==========  =========  ===================================
+Layer  Width (um)  Pitch (um)  Direction  Note
+=====  ==========  ==========  =========  ===================================
+M1/M2  0.018       0.54        row        rails on every row
+M5     0.12        5.4         vertical   VDD and VSS 0.072 um apart
+M8     1.0         10.8        horizontal via stacks to M5, at most 7 cuts
+M9     1.0         21.6        vertical   block supply pins with M8
+=====  ==========  ==========  =========  ===================================
+
+Each stack from M5 to M8 has at most seven cuts in a column, which keeps
+its M6 and M7 pads at 0.52 um, below the 640 nm maximum M6 width. The
+header memories stand 0.96 um apart, so that no access wire to the lower
+edge of one meets the other's obstruction.
 
 Static IR drop is held to 2% per rail, counted from the block's M8 and M9
 pins, with 3.5 mW in each active data bank and 0.8 mW in each header memory.
