@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
 # pins without an access point (DRT-1231 on route-1), so changed cells
 # keep a site clear on each side.
 if {[llength $changed] > 0} {
-  set_placement_padding -left 1 -right 1 -instances $changed
+  set_placement_padding -left 1 -right 1 -instances [lmap inst $changed {sta::find_instance [$inst getName]}]
 }
 detailed_placement
 foreach inst [$block getInsts] {
