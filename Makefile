@@ -50,7 +50,7 @@ kit:
 # ── Synthesis ─────────────────────────────────────────────────────────
 
 RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk constraints/func.sdc $(KIT)/grade.mk
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth_names.tcl constraints/func.sdc $(KIT)/grade.mk
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 
 .PHONY: synth

@@ -52,6 +52,10 @@ export ABC_AREA       ?= 0
 export SYNTH_HIERARCHICAL      ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE ?= 0
 
+# Registers keep their RTL names through synthesis (arrays, tables, state
+# machines and copies), so the comparison with the RTL pairs them by name.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_names.tcl
+
 # The platform sets its own bar list after this file is read. The grade's
 # list holds the platform's bars and the flops that have no scan twin.
 override export DONT_USE_CELLS = $(GRADE_DONT_USE)
