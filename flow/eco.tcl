@@ -98,12 +98,10 @@ foreach entry $moved_pins {
 # ── Repair ───────────────────────────────────────────────────────────
 
 global_route -start_incremental
-# The functional constraints hold test_mode and scan_en constant, so the
-# scan enable tree would be skipped by the electrical repair (signoff-1:
-# 238 ps at its buffers). The case analysis is lifted for that repair.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# The scan enable tree is sized at global route. Sized here, with the case
+# analysis lifted, its rerouted nets stopped the router twice on route-1
+# (DRT-1231 at a scan flop's SE pin).
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 # Shift paths, the chain inputs above all, are repaired for hold with
@@ -125,12 +123,6 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
-}
-# A new or resized cell that abuts an untouched flop can leave one of its
-# pins without an access point (DRT-1231 on route-1), so changed cells
-# keep a site clear on each side.
-if {[llength $changed] > 0} {
-  set_placement_padding -left 1 -right 1 -instances [lmap inst $changed {sta::find_instance [$inst getName]}]
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -186,11 +178,6 @@ puts $report [format "Port pins moved onto tracks %d" [llength $moved_pins]]
 puts $report [format "Trunk nets off M6-M7 %3d" $trunk_misses]
 puts $report [format "Rerouted nets   %8d" [dict size $dirty]]
 
-# The router stops on a pin that has no access point (DRT-1231), also on
-# nets that the repair did not touch. The wires of such pins' nets are
-# destroyed as well and the route is run again, at most three times. The
-# pins are read from this session's log, since the error carries no text.
-set log_file build/srde/logs/eco.log
 if {[dict size $dirty] > 0} {
   dict for {name net} $dirty {
     set wire [$net getWire]
@@ -199,34 +186,10 @@ if {[dict size $dirty] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  set attempt 1
-  set known {}
-  while {[catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    set pins {}
-    if {[file exists $log_file]} {
-      set matches [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log_file]]]
-      set pins [lsort -unique [lmap {whole pin} $matches {set pin}]]
-    }
-    set fresh [lmap pin $pins {expr {$pin in $known ? [continue] : $pin}}]
-    if {$attempt >= 3 || [llength $fresh] == 0} {
-      utl::error FLW 941 "Detailed route failed ($message) and no new pin without access point was found in $log_file."
-    }
-    foreach pin $fresh {
-      lappend known $pin
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      set net [[$inst findITerm $term_name] getNet]
-      puts $report "Pin without access point, attempt $attempt: $pin on [$net getName]"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    incr attempt
-  }
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
 } else {
   global_route -end_incremental
 }

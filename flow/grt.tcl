@@ -44,7 +44,12 @@ global_route \
 # ── Repair on routed estimates ───────────────────────────────────────
 
 estimate_parasitics -global_routing
+# The functional constraints hold test_mode and scan_en constant, so the
+# scan enable tree is repaired with that case analysis lifted, as at
+# placement (signoff-1: 238 ps at its buffers after routing).
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 # Shift paths, the chain inputs above all, are repaired for hold with
