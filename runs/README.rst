@@ -22,6 +22,8 @@ cts-2      clock tree   0.0       0.0         4.5        not run   n/a    n/a   
 cts-3      clock tree   0.0       0.0         4.7        not run   n/a    n/a          BUFx16f subtree roots, 18 pins over, skew 41 ps
 route-1    routing      -0.2      -0.0003     5.0        0         1      14,838       global route with repair, 64 router passes, 145 min
 signoff-1  sign-off     met       met         -13.9      0         1      14,699       no ECO; FAIL, misses listed, record written
+place-5    placement    -174.6    -1.69       not run    not run   n/a    n/a          grid at 10.8 um M8, 43 min, 51.0%
+cts-4      clock tree   0.0       0.0         4.8        not run   n/a    n/a          split subtree roots, 0 pins over 60 ps, skew 47 ps
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
