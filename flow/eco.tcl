@@ -178,6 +178,11 @@ puts $report [format "Port pins moved onto tracks %d" [llength $moved_pins]]
 puts $report [format "Trunk nets off M6-M7 %3d" $trunk_misses]
 puts $report [format "Rerouted nets   %8d" [dict size $dirty]]
 
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that the ECO did not touch; on route-1 it was the SE pin of a scan
+# flop. The wires of such pins' nets are destroyed as well and the route
+# is run again, at most three times. The log is captured to find them,
+# since the error itself carries no text.
 if {[dict size $dirty] > 0} {
   dict for {name net} $dirty {
     set wire [$net getWire]
@@ -186,10 +191,30 @@ if {[dict size $dirty] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  set known {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+    set fresh [lmap pin $pins {expr {$pin in $known ? [continue] : $pin}}]
+    if {$attempt >= 3 || [llength $fresh] == 0} {
+      utl::error FLW 941 "Detailed route failed ($message) with no new pin lacking an access point."
+    }
+    foreach pin $fresh {
+      lappend known $pin
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      puts $report "Pin without access point, attempt $attempt: $pin on [$net getName]"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
 } else {
   global_route -end_incremental
 }
