@@ -24,6 +24,7 @@ route-1    routing      -0.2      -0.0003     5.0        0         1      14,838
 signoff-1  sign-off     met       met         -13.9      0         1      14,699       no ECO; FAIL, misses listed, record written
 place-5    placement    -174.6    -1.69       not run    not run   n/a    n/a          grid at 10.8 um M8, 43 min, 51.0%
 cts-4      clock tree   0.0       0.0         4.8        not run   n/a    n/a          split subtree roots, 0 pins over 60 ps, skew 47 ps
+grt-2      global rt.   -6.2      -0.017      5.0        0         n/a    n/a          cts-4 database; grid DRC on it: no judged marker
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad

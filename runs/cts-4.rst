@@ -44,3 +44,21 @@ buffers ahead of the ``axi_clk`` root. Insertion is about 11 ps later than
 in cts-3 because of the extra level. On route-1 the routed insertion was
 30 to 35 ps below the placement estimate, which leaves about 60 ps under
 the 350 ps limit. Nothing was measured after routing in this record.
+
+Global route and the grid's rule check
+--------------------------------------
+
+Global route of the cts-4 database (grt stage of commit ``eae9822``, which
+still repairs the scan enable tree under the functional case analysis)
+ended with no overflow and 717,827 um of wire. Usage was 37.7% on M2,
+29.8% on M3, 15.1% on M4, 2.9% on M5, 4.5% on M6 and 0.9% on M7, so the
+doubled via stacks cost M6 and M7 nothing visible. After repair the stage
+read -6.2 ps of setup slack (-17.2 ps in all) and +5.0 ps of hold.
+Detailed routing of this database was not run in this session.
+
+To check the new grid before routing, the cts-4 database was streamed to
+GDS and given to ``signoff run --only drc``. The deck ran on 90 of the
+die's 450 windows and found no marker in any judged rule, where signoff-1
+had 154 of M6.W.2. The 34,158 markers of the ten rules that stock blocks
+also break were not judged. The only failed item was the pending row for
+the M6 markers, which the final layout of this grid has not yet replaced.
