@@ -25,7 +25,7 @@ signoff-1  sign-off     met       met         -13.9      0         1      14,699
 place-5    placement    -174.6    -1.69       not run    not run   n/a    n/a          grid at 10.8 um M8, 43 min, 51.0%
 cts-4      clock tree   0.0       0.0         4.8        not run   n/a    n/a          split subtree roots, 0 pins over 60 ps, skew 47 ps
 grt-2      global rt.   -6.2      -0.017      5.0        0         n/a    n/a          cts-4 database; grid DRC on it: no judged marker
-syn-3      synthesis    n/a       n/a         n/a        n/a       n/a    18,582       RTL names kept; rtl check passes on it
+syn-3      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          RTL names kept; rtl check passes on it
 place-6    placement    -170.8    -1.68       not run    not run   n/a    n/a          syn-3, 38 min, 51.0%
 cts-5      clock tree   1.0       0.0         4.4        not run   n/a    n/a          syn-3, 0 pins over 60 ps, skew 48 ps
 grt-3      global rt.   0.9       0.0         5.0        0         n/a    n/a          syn-3; not yet routed in detail

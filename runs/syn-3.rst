@@ -37,7 +37,8 @@ time        1,560 s                              616 s
 ``signoff run --only gatesim,size,structure`` on the same netlist passed
 gatesim (22 of 22) and size (101,890 cells). Structure failed only on the
 chain ports, which have no chains before layout. The netlist has 11,155
-flops against 11,125 and 18,582 um2 of cells against 18,377 (+1.1%).
+flops against 11,125, and Yosys reports 18,582 um2 against 18,377 um2 for syn-2
+(+1.1%, macros included).
 
 The syn-3 netlist was then built to global route in a separate build
 folder (commit ``686fdd9``, seven threads, beside the route-1 ECO)::
