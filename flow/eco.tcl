@@ -74,6 +74,10 @@ proc eco_track {block layer horizontal value} {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved_pins {}
 foreach bterm [$block getBTerms] {
+  # The supply pins are the grid's M8 and M9 straps and stay as drawn.
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
