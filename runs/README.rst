@@ -29,6 +29,7 @@ syn-3      synthesis    n/a       n/a         n/a        n/a       n/a    n/a   
 place-6    placement    -170.8    -1.68       not run    not run   n/a    n/a          syn-3, 38 min, 51.0%
 cts-5      clock tree   1.0       0.0         4.4        not run   n/a    n/a          syn-3, 0 pins over 60 ps, skew 48 ps
 grt-3      global rt.   0.9       0.0         5.0        0         n/a    n/a          syn-3; not yet routed in detail
+eco-1      ECO          met       met         met        n/a       526    n/a          route-1; hold met, 51 slew pins, router markers
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad

@@ -12,12 +12,16 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 **Status: not signed off.** The RTL, model and testbench are complete and
 pass, and the RTL is frozen (section "RTL freeze" below). The block has
 been taken through placement, a scripted clock tree, routing, fill and GDS
-at full size (the ECO stage is written but was not run on this layout), and a whole `signoff run` has been made on the
-routed and streamed layout (run signoff-1), in which every check but the
-routing check ended. Every check that fails there is
-listed with its figure and cause in `signoff/pending`. The bench figures
-come from the RTL of commit `07bdb66`, the layout runs from the RTL that is
-frozen, and each run is recorded in `runs/`.
+at full size, and a whole `signoff run` has been made on the routed and
+streamed layout (run signoff-1, verdict FAIL). The ECO stage has been run
+once on that layout (run eco-1): it met hold in both modes but left router
+markers, so it is not a sign-off candidate. The fixes that the runs called
+for (grid, clock tree, header memory spacing, scan enable sizing, register
+names in synthesis) are in the flow and were checked up to global route
+(runs cts-4, grt-2, syn-3, cts-5, grt-3), not yet on a routed layout. Every
+check that fails is listed with its figure and cause in `signoff/pending`.
+The bench figures come from the RTL of commit `07bdb66`, the layout runs
+from the RTL that is frozen, and each run is recorded in `runs/`.
 
 ![routed srde, run route-1](runs/images/route-1.png)
 
@@ -29,7 +33,7 @@ measured figure and names the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, extracted parasitics | signoff-1 |
-| Hold at FF with aging | 0 ps | -0.4 ps in func (2 endpoints), -13.9 ps in scan_shift at `scan_in[6]` (miss) | signoff-1 |
+| Hold at FF with aging | 0 ps | -0.4 ps in func (2 endpoints), -13.9 ps in scan_shift at `scan_in[6]` (miss); met after the ECO, whose routing is not clean | signoff-1, eco-1 |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,556 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
@@ -40,12 +44,12 @@ measured figure and names the run that gave it.
 | Coverage, lines and branches | 90% | 98.8%, 97.4% | signoff-1 (`coverage`) |
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (4 survivors, `runs/mutants-1.rst`) | `signoff --only mutants` |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 242 to 277 ps, skew 35 ps; axi_clk 257 to 262 ps | signoff-1 (own clock report) |
-| Clock slew | 60 ps | 71.1 ps worst at SS, 30 pins over (miss) | signoff-1 (own clock report) |
+| Clock slew | 60 ps | 71.1 ps worst at SS, 30 pins over (miss); revised tree 46.8 ps on placement estimates | signoff-1, cts-5 (own clock report) |
 | Clock trunk on M6 and M7 | only stubs below | 170 of 216 trunk nets with wire below M6 (miss) | signoff-1 (own layer report) |
-| Data slew | 120 ps | 238 ps on the scan enable tree, 261 pins over (miss) | signoff-1 |
+| Data slew | 120 ps | 238 ps on the scan enable tree, 261 pins over, 51 after the ECO (miss) | signoff-1, eco-1 |
 | Static IR drop per rail | 2% | VDD 6.24%, VSS 5.74% at 89.6 mW, worst at the upper header memory (miss) | signoff-1 |
-| DRC, LVS, antennas | clean | DRC 154 M6.W.2 markers (miss); LVS clean; the kit has no antenna rules | signoff-1 |
-| Routing | no violation | no overflow; 0 opens, 0 shorts, 1 M4 spacing marker at the header memories (miss) | route-1, signoff-1 |
+| DRC, LVS, antennas | clean | DRC 154 M6.W.2 markers (miss), none on the revised grid before routing; LVS clean; the kit has no antenna rules | signoff-1, grt-2 |
+| Routing | no violation | no overflow; 0 opens, 0 shorts, 1 M4 spacing marker at the header memories (miss); 526 markers after the ECO reroute (miss) | route-1, signoff-1, eco-1 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-1 (scan flush) |
 
 ## RTL freeze
