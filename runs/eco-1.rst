@@ -17,8 +17,8 @@ reads::
     Trunk nets off M6-M7         170
     Rerouted nets                671
 
-Repair added 41 buffers for slew, 103 hold buffers at both corners and 2
-more for shift hold at ``scan_in[6]``.
+Repair added 25 buffers in 20 nets for slew and resized one cell, added 103
+hold buffers at both corners and 2 more for shift hold at ``scan_in[6]``.
 
 Three earlier attempts stopped in detailed routing with DRT-1231 on
 ``jacobi/register_file/a_word[1][460]/SE``, a pin of the net
