@@ -1,0 +1,182 @@
+# ──────────────────────────────────────────────────────────────────────
+#  eco_nets.tcl · srde nets whose wires the ECO lays again
+# ──────────────────────────────────────────────────────────────────────
+
+# Sourced by flow/eco.tcl. Each procedure returns a dict of net name to
+# dbNet.
+
+# The router's first passes on a routed database (incremental mode) load
+# every routed net in every tile, and stop with DRT-1231 where a tile
+# holds the end of a wire on a pin but none of that pin's access points.
+# That happens where the router had ended a wire on a pin's M2 shape away
+# from the access point (SDFH* D, SE and SI, XOR2x1 and XNOR2x1 A and B,
+# NOR3x2 A), using the pin as a bridge: eco-1 and eco-2 stopped on three
+# scan enable nets of this kind (estimator/cordic/x[1], register file
+# a_word[6][49] and v_word[3][31]). A net is listed when one of its M2
+# wires ends inside a pin's M2 shape farther than the tolerance (nm) from
+# every preferred access point of that pin.
+proc eco_nets_pin_bridges {block {tolerance 30}} {
+  set listed [dict create]
+  set m2_terms [dict create]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set master_name [$master getName]
+    if {![dict exists $m2_terms $master_name]} {
+      set terms {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach geom [$mpin getGeometry] {
+            if {[$geom getTechLayer] ne "NULL" && [[$geom getTechLayer] getName] eq "M2"} {
+              lappend terms [$mterm getName]
+            }
+          }
+        }
+      }
+      dict set m2_terms $master_name [lsort -unique $terms]
+    }
+    set terms [dict get $m2_terms $master_name]
+    if {[llength $terms] == 0} {
+      continue
+    }
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      utl::error FLW 961 "[$inst getName] has orientation $orient, which the pin check does not read."
+    }
+    set bbox [$inst getBBox]
+    set ox [$bbox xMin]
+    set oy [$bbox yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    foreach term $terms {
+      set iterm [$inst findITerm $term]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $listed [$net getName]]} {
+        continue
+      }
+      incr checked
+      # The pin's M2 shapes in die coordinates.
+      set shapes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geom [$mpin getGeometry] {
+          if {[$geom getTechLayer] eq "NULL" || [[$geom getTechLayer] getName] ne "M2"} {
+            continue
+          }
+          set x0 [$geom xMin]; set y0 [$geom yMin]; set x1 [$geom xMax]; set y1 [$geom yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          lappend shapes [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
+        }
+      }
+      set access {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lappend access [expr {$ox + [lindex [$ap getPoint] 0]}]
+      }
+      set bridged 0
+      $path_itr begin [$net getWire]
+      while {!$bridged && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
+            continue
+          }
+          # M2 runs horizontally; a wire's ends lie half its width (9 nm)
+          # inside its box.
+          foreach pin $shapes {
+            lassign $pin x0 y0 x1 y1
+            if {[$shape yMax] <= $y0 || [$shape yMin] >= $y1 || [$shape xMax] <= $x0 || [$shape xMin] >= $x1} {
+              continue
+            }
+            foreach end [list [expr {[$shape xMin] + 9}] [expr {[$shape xMax] - 9}]] {
+              if {$end <= $x0 || $end >= $x1} {
+                continue
+              }
+              set near 0
+              foreach x $access {
+                if {abs($end - $x) <= $tolerance} {
+                  set near 1
+                }
+              }
+              if {!$near} {
+                set bridged 1
+              }
+            }
+          }
+        }
+      }
+      if {$bridged} {
+        dict set listed [$net getName] $net
+      }
+    }
+  }
+  puts [format "eco_nets: %d pins with M2 shapes read, %d nets end a wire on such a pin away from its access point" \
+    $checked [dict size $listed]]
+  return $listed
+}
+
+# Signal nets with a wire or via within `bloat` (nm) of any of the given
+# shapes, each {layer xMin yMin xMax yMax}, on the same layer. A via
+# counts on both of its metal layers with its whole outline.
+proc eco_nets_near_shapes {block shapes {bloat 100}} {
+  set by_layer [dict create]
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    dict lappend by_layer $layer [list [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+  }
+  set listed [dict create]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $path_itr begin [$net getWire]
+    while {!$hit && [$path_itr getNextPath $path]} {
+      while {!$hit && [$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          if {![dict exists $by_layer $layer]} {
+            continue
+          }
+          foreach box [dict get $by_layer $layer] {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set listed [$net getName] $net
+    }
+  }
+  puts [format "eco_nets: %d signal nets have wires within %d nm of the %d new shapes" \
+    [dict size $listed] $bloat [llength $shapes]]
+  return $listed
+}

@@ -107,7 +107,7 @@ project's own checks, which cover what the command does not measure:
 | Check | Target | Script |
 |---|---|---|
 | Clock slew at every clock pin, insertion, skew, both clocks, each corner and mode | 60 ps, 350 ps, 80 ps | `scripts/clock_report.tcl` (`make clock-report`) |
-| Clock trunk on M6 and M7 | only stubs below | 210 of 315 trunk nets with wire below M6 (miss) | signoff-2 layout (own layer report) |
+| Clock trunk on M6 and M7, root to the last buffer level, with pin-access stubs listed | only stubs below | `scripts/clock_layers.py` (`make clock-layers`) |
 | Snapshot port setup at SS with the budget counted from the clock pin, as the requirement counts it | no miss | `scripts/snap_pin_budget.tcl` (`make snap-budget`) |
 | Outline, utilization, SLVT share, pin sides, order and tracks, chains | 1.4:1, 52%, 28% | `scripts/check_floorplan.py --final` (`make check-final`) |
 | Scan shift through every chain on the final netlist | each chain passes | `scripts/scan_flush.py` (`make scan-flush`) |
