@@ -89,7 +89,7 @@ else \
 fi
 endef
 
-.PHONY: floorplan pdn gpl place cts grt route eco final
+.PHONY: floorplan pdn gpl place cts grt route eco eco-vt final
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST),$(STAGES)/2_1_floorplan.odb)
 
@@ -137,16 +137,20 @@ eco: route
 	    $(call stamp,eco,flow/eco.tcl $(ECO_INPUTS)); \
 	fi
 
-# Fill, the final database, the GDS and the hand-off views. ECO=1 builds
-# them from the ECO's database. On route-2 the ECO's detailed route
-# stopped with DRT-1231 on scan enable pins twice, each new attempt
-# naming new ones, and the third was not run to its end (eco-2); so the
-# default builds them from the routed database itself, as runs signoff-2
-# and signoff-3 were.
-ECO ?= 0
+# The ECO's database extracted afresh, then the flavour swap that settles
+# the last data slew misses on it without moving a cell or a wire.
+eco-vt: eco
+	$(call stage,extract_eco,$(STAGES)/5_3_eco.odb,$(STAGES)/5_3_eco.spef)
+	$(call stage,eco_vt,$(STAGES)/5_3_eco.odb $(STAGES)/5_3_eco.spef,$(STAGES)/5_4_eco_vt.odb)
+
+# Fill, the final database, the GDS and the hand-off views, by default
+# from the ECO's last database (eco-3 and its flavour swap routed clean on
+# route-2). ECO=0 builds them from the routed database itself, as runs
+# signoff-2 and signoff-3 were.
+ECO ?= 1
 ifeq ($(ECO),1)
-FINAL_FROM := $(STAGES)/5_3_eco.odb
-final: eco
+FINAL_FROM := $(STAGES)/5_4_eco_vt.odb
+final: eco-vt
 else
 FINAL_FROM := $(STAGES)/5_2_route.odb
 final: route
