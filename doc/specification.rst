@@ -637,9 +637,11 @@ header memories stand 0.96 um apart, so that no access wire to the lower
 edge of one meets the other's obstruction.
 
 Static IR drop is held to 2% per rail, counted from the block's M8 and M9
-pins, with 3.5 mW in each active data bank and 0.8 mW in each header memory.
-The macros then draw 8 x 3.5 + 2 x 0.8 = 29.6 mW, or about 42 mA at the
-0.7 V typical supply, in the west third of the die. The logic's power comes
+pins, with 3.5 mW in each active data bank and 0.8 mW in each header memory
+added to the power that each macro's timing view gives in the workload
+(2.42 mW for each of the ten in run signoff-2). The macros then draw
+53.8 mW, or about 77 mA at the 0.7 V typical supply, in the west third of
+the die. The logic's power comes
 from the workload run on the final netlist. At 0.7 V the limit is 14 mV per
 rail, which is planned to be shared as listed below. The shares are
 estimates until the first IR analysis.
@@ -652,6 +654,33 @@ M5 straps and their vias to the rails and memories  4
 M1 and M2 rails to the cells                        6
 Total                                               14
 ==================================================  =========
+
+The first analyses found the worst drop at the header memories rather
+than at the cells: 6.24% in run signoff-1 and, with M8 every 10.8 um,
+3.05% on VDD and 2.81% on VSS at ``queue/header_low`` in run signoff-2,
+2.3% at ``queue/header_high``. Each header memory draws about 3.2 mW
+(4.6 mA) through eight M4 supply rows 0.096 um wide, and the grid reached
+them only through three M5 straps of each net, 5.4 um apart, running 4 to
+6 um to the nearest M8 strap of the net. The ECO stage therefore adds over
+each header memory (``flow/header_straps.tcl``):
+
+- M5 straps of both nets every 1.08 um between the core ones, over the
+  memory's height, with the memory grid's M4-M5 via on every supply row
+  (10 new straps of each net on each memory);
+- an M8 strap of a net where no M8 strap of that net crosses the memory,
+  1 um wide and 1 um from any other M8 strap, as near the memory's middle
+  as that allows (one of each net over ``queue/header_low``; the core
+  straps already cross ``queue/header_high``);
+- the core grid's M5-M8 via stack at every new crossing of M5 and M8
+  straps over the memory, and its M8-M9 via where an M9 strap of the net
+  crosses a new M8 strap.
+
+Every via is a copy of the via that the grid stage drew at the same kind
+of crossing. The straps are added to the routed database, and the signal
+wires within 100 nm of them are laid again (4 nets in run eco-3), because
+adding them in the grid stage changes that stage's output and with it
+every stage after it; on the next full rebuild they belong in the grid
+stage.
 
 13 Timing plan
 ==============
