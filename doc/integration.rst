@@ -10,9 +10,13 @@ for 850 MHz at the slow corner with aging derates. Its function, ports and
 registers are given in Horsham-SRDE specification and Horsham-SRDE
 interface. The views below are built from the final database by
 ``scripts/write_views.sh``, one openroad session a corner. They were last
-built from the layout of run route-2 (sign-off runs signoff-2 and
-signoff-3), which is not signed off (see the README), so they serve for
-early integration only.
+built from the layout of run swap-1 (route-2 after the ECO of run eco-3
+and its flavour swap), which run signoff-5 signed off (SIGNOFF PASS). The
+project's own checks still miss on the clock trunk layers and on the
+snapshot port budget counted from the clock pin (see the README and
+``signoff/pending``); the latter concerns the integrator directly, since
+``snap_ready`` leaves the block 224 ps later than the requirement's budget
+from the clock pin allows.
 
 ========  ==================================================================
 View      Content

@@ -682,6 +682,10 @@ adding them in the grid stage changes that stage's output and with it
 every stage after it; on the next full rebuild they belong in the grid
 stage.
 
+With them (run signoff-5, the layout of run swap-1) the drop is 1.22% on
+VDD and 1.14% on VSS, at the data banks ``queue/bank[5]`` and
+``queue/bank[1]``; the header memories are no longer the worst points.
+
 13 Timing plan
 ==============
 
@@ -770,7 +774,9 @@ register; this is an RTL change after the freeze with this measurement as
 its reason; it is not made. On the route-2 layout (run signoff-2) the
 slack of ``snap_ready`` is 42.0 ps from the mean arrival at 265.9 ps of
 insertion, and it misses by 223.9 ps from the clock pin; the inputs keep
-417 ps.
+417 ps. On the final layout of run swap-1 (run signoff-5) the figures
+are 41.7 ps from the mean arrival and a miss of 224.2 ps from the clock
+pin; the inputs keep 417.5 ps.
 
 14 Size
 =======

@@ -34,9 +34,14 @@ route-2    routing      n/a       n/a         n/a        0         0      n/a   
 eco-2      ECO          n/a       n/a         n/a        n/a       n/a    n/a          route-2; router stopped on SE pins (DRT-1231)
 signoff-2  sign-off     +29.4     0.0         +0.9       0         0      14,725       no ECO; FAIL on a pending row only
 signoff-3  sign-off     +29.4     0.0         +0.9       0         0      14,725       OPEN: slew and IR drop left
+eco-3      ECO          n/a       n/a         n/a        n/a       0      n/a          route-2; header straps, 5,118 nets relaid, 82 min
+swap-1     ECO          +15.7     0.0         +3.7       n/a       n/a    n/a          eco-3; 19 drivers to SLVT, slew misses 5 -> 0
+signoff-4  sign-off     +4.5      0.0         +2.3       0         0      n/a          eco-3 without swap-1; FAIL: 5 slew pins, IR met
+signoff-5  sign-off     +15.7     0.0         +2.3       0         0      14,736       swap-1 layout; PASS, figures recorded
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
 inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
-record signoff-2. Hold in the signoff-1 row is the worst of both modes at
+record signoff-2, and runs eco-3, swap-1, signoff-4 and signoff-5 the
+record signoff-4. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -9,25 +9,27 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: not signed off.** The RTL, model and testbench are complete and
-pass, and the RTL is frozen (section "RTL freeze" below). The block has
-been taken through placement, a scripted clock tree, routing, fill and GDS
-at full size, and whole `signoff run` passes have been made on the routed
-and streamed layout. The latest, signoff-3, ran on the layout of run
-route-2 (the syn-3 netlist, with the revised grid, clock tree and scan
-enable sizing) and ended SIGNOFF OPEN: every miss is on the pending list.
-Setup and hold are met in both modes at SS, TT and FF, routing, DRC and
-LVS are clean and the RTL comparison passes; the open items are the data
-slew (169 pins) and the static IR drop (3.05%), and of the own checks the
-clock trunk layers and the snapshot port budget counted from the clock
-pin. The ECO stage stopped in its detailed route on that layout
-(run eco-2), so the final layout is built from the routed database
-(`ECO=0`, the default). Every check that fails is listed with its figure
-and cause in `signoff/pending`. The bench figures come from the RTL of
-commit `07bdb66`, the layout runs from the RTL that is frozen, and each
-run is recorded in `runs/`.
+**Status: SIGNOFF PASS (run signoff-5), with three of the project's own
+checks still missing.** The RTL, model and testbench are complete and pass,
+and the RTL is frozen (section "RTL freeze" below). The block has been
+taken through placement, a scripted clock tree, routing, an ECO, fill and
+GDS at full size. Run signoff-5 ran the whole `signoff run` on the layout
+of run swap-1 (the routed database of run route-2, after the ECO of run
+eco-3 and its flavour swap) and ended SIGNOFF PASS: setup and hold are
+met in both modes at SS, TT and FF, data slew and static IR drop are within
+their limits, routing, DRC and LVS are clean and the RTL comparison
+passes. The project's own checks on that layout pass for the clock tree
+(slew, insertion, skew), the outline, the scan chains and the reset; they
+miss for the clock trunk layers (235 of 315 trunk nets with wire below
+M6) and for the snapshot port budget counted from the clock pin, and the
+size is twice the requirement's estimate. Each miss is listed with its
+figure and cause in `signoff/pending`. `make signoff` has not yet been
+run from a clean checkout in one go; the layout was built stage by stage
+by the committed scripts, whose content stamps match. The bench figures
+come from the RTL of commit `07bdb66`, the layout runs from the RTL that is
+frozen, and each run is recorded in `runs/`.
 
-![routed srde, run route-2](runs/images/route-2.png)
+![final srde, run swap-1 (eco-3 layout)](runs/images/eco-3.png)
 
 ## Targets and results
 
@@ -36,26 +38,26 @@ measured figure and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +29.4 ps (func SS), extracted parasitics | signoff-2 |
-| Hold at FF with aging | 0 ps | met in both modes at SS, TT and FF, worst +0.9 ps (FF, at a header memory's write data) | signoff-2 |
+| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +15.7 ps (func SS), extracted parasitics | signoff-5 |
+| Hold at FF with aging | 0 ps | met in both modes at SS, TT and FF, worst +2.3 ps (scan_shift FF, at a chain input), +4.2 ps in func | signoff-5 |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,556 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
 | Jacobi step span | 70 cycles | 64 | bench `workload` (STEP_MAX) |
-| Size | about 50,000 cells | 101,893 cells after synthesis, 108,397 placed (miss, see the specification, section 14) | syn-3, signoff-2 |
-| Outline | 1.4:1 at 52% | 240.41 x 171.72 um die, 52.66% | signoff-2 |
-| SLVT share | 28% of cells | 0.38% | signoff-2 (own final floorplan check) |
-| Coverage, lines and branches | 90% | 99.2%, 97.8% | signoff-2 (`coverage`) |
+| Size | about 50,000 cells | 101,893 cells after synthesis, 108,531 placed (miss, see the specification, section 14) | syn-3, signoff-5 |
+| Outline | 1.4:1 at 52% | 240.41 x 171.72 um die, 52.68% | signoff-5 (own final floorplan check) |
+| SLVT share | 28% of cells | 0.41% | signoff-5 layout (own final floorplan check) |
+| Coverage, lines and branches | 90% | 99.2%, 97.8% | signoff-5 (`coverage`) |
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (4 survivors, `runs/mutants-1.rst`) | `signoff --only mutants` |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 254.5 to 299.3 ps, skew 44.8 ps; axi_clk 286.1 to 289.5 ps; means 22.4 ps apart at SS | signoff-2 layout (own clock report) |
-| Clock slew | 60 ps | 44.5 ps worst at SS, 41.5 ps at FF, no pin over, both modes | signoff-2 layout (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 210 of 315 trunk nets with wire below M6 (miss) | signoff-2 layout (own layer report) |
-| Data slew | 120 ps | 169 pins over at SS, worst 181.5 ps on one angle-unit net (miss); the ECO buffered them but did not route | signoff-2, eco-2 |
-| Static IR drop per rail | 2% | VDD 3.05%, VSS 2.81% at 90.1 mW, worst at the lower header memory (miss) | signoff-2 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-2 |
-| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | route-2, signoff-2 |
-| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-2 layout (scan flush) |
-| Snapshot port, counted from the clock pin | about 375 ps inside the block | snap_ready -223.9 ps (miss); met from the mean arrival, as the locked limits count it | signoff-2 layout (own snapshot budget) |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 254.4 to 298.9 ps, skew 44.5 ps; axi_clk 286.2 to 289.7 ps; means 22.4 ps apart at SS | signoff-5 layout (own clock report) |
+| Clock slew | 60 ps | 44.2 ps worst at SS, 41.2 ps at FF, no pin over, both modes | signoff-5 layout (own clock report) |
+| Clock trunk on M6 and M7 | only stubs below | 235 of 315 trunk nets with wire below M6 (miss) | signoff-5 layout (own layer report) |
+| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.0 ps | signoff-5 |
+| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 90.1 mW, worst at data banks 5 and 1 | signoff-5 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-5 |
+| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | eco-3, signoff-5 |
+| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-5 layout (scan flush) |
+| Snapshot port, counted from the clock pin | about 375 ps inside the block | snap_ready -224.2 ps (miss); met from the mean arrival, as the locked limits count it | signoff-5 layout (own snapshot budget) |
 
 ## RTL freeze
 
@@ -63,7 +65,8 @@ The RTL in `rtl/` is frozen as of commit `790fe81` (the last change was a
 comment in `snap_ingress.sv`; the logic is that of commit `07bdb66`). A
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The measured areas and the outline are given in the
-record of run signoff-2 and in the specification, section 10.
+records of runs signoff-2 and signoff-5 and in the specification,
+section 10.
 
 ## Layout of the repository
 
@@ -94,8 +97,8 @@ command. Only its SIGNOFF PASS counts as signed off.
     make gpl              # the same through global placement only, as CI runs it
     make cts              # scripted clock trunk, leaf trees, chain port gates, repair (about 13 min)
     make grt route        # global route with repair, detailed route (about 20 and 145 min)
-    make final            # fill, GDS and the hand-off views from the routed database
-    make final ECO=1      # the same after extraction and the ECO stage
+    make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views
+    make final ECO=0      # the same from the routed database, without the ECO
     make signoff          # every stage from a clean checkout, then signoff and the own checks
     make ci               # what CI runs
 
