@@ -75,6 +75,11 @@ flops, two inverters, an OR4 and a NOR2), and undid none for hold. The
 five misses were on nets that the ECO had laid again; the setup loss
 from +29.4 to +4.5 ps came with the same rerouting (see signoff-4).
 
+The stage was seen to fail once on a bad input: with the margin set to
+-1 (so that no pin is picked) on the same database it swapped nothing and
+stopped with FLW-0971, "5 pins stay over the data slew limit after the
+flavour swap", writing no database.
+
 Final layout
 ============
 
