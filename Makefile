@@ -162,17 +162,17 @@ export FINAL_FROM
 
 final:
 	$(call stage,final,$(FINAL_FROM),$(STAGES)/6_final.odb)
-	@if $(call fresh,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh $(STAGES)/6_final.odb $(STAGE_COMMON),$(STAGES)/6_final.gds); then \
+	@if $(call fresh,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(STAGES)/6_final.odb $(STAGE_COMMON),$(STAGES)/6_final.gds); then \
 	    echo "views: inputs unchanged, keeping $(STAGES)/6_final.gds"; \
 	else \
 	    rm -f $(STAMPS)/views $(STAGES)/6_final.gds; \
 	    scripts/write_views.sh; \
-	    $(call stamp,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh $(STAGES)/6_final.odb $(STAGE_COMMON)); \
+	    $(call stamp,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(STAGES)/6_final.odb $(STAGE_COMMON)); \
 	fi
 
 # ── Checks ────────────────────────────────────────────────────────────
 
-.PHONY: bench early check-floorplan early-gpl check-gpl model-test reset-x clock-report clock-layers-routed clock-layers check-final scan-flush signoff
+.PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x clock-report clock-layers-routed clock-layers check-final scan-flush signoff
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 
@@ -192,11 +192,18 @@ check-gpl: gpl
 # mode, on the final database with its extracted parasitics.
 CLOCK_DB   ?= $(STAGES)/6_final.odb
 CLOCK_SPEF ?= $(WORK)/views/srde_slow.spef
+# Every corner and mode is reported, and the target fails at the end if
+# any of them missed.
 clock-report:
-	@for corner in slow fast; do for mode in func scan_shift; do \
+	@failed=0; \
+	for corner in slow fast; do for mode in func scan_shift; do \
+	    result=0; \
 	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
-	done; done
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || result=$$?; \
+	    if [ "$$result" != 0 ]; then failed=$$((failed + 1)); echo "clock-report: $$corner $$mode FAILED"; fi; \
+	done; done; \
+	echo "clock-report: $$failed of 4 corner and mode runs failed"; \
+	test "$$failed" = 0
 
 # Trunk layers on the routed database and again on the final one, since
 # the ECO's router can lay trunk nets again.
@@ -217,6 +224,11 @@ reset-x:
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
+
+# The project's own pin check on small inputs written by the test: it
+# passes a consistent set and fails each kind of disagreement.
+script-test:
+	$(PYTHON) -m pytest -q tests/test_check_pins.py
 
 # The whole sign-off on the final layout, then the project's own checks.
 # Every check runs even when one before it fails, and the target fails
@@ -259,6 +271,7 @@ ci:
 	    count $$step $$result; \
 	done; \
 	result=0; $(MAKE) --no-print-directory model-test > $(BUILD)/ci/model-test.log 2>&1 || result=$$?; count model-test $$result; \
+	result=0; $(MAKE) --no-print-directory script-test > $(BUILD)/ci/script-test.log 2>&1 || result=$$?; count script-test $$result; \
 	result=0; $(MAKE) --no-print-directory reset-x > $(BUILD)/ci/reset-x.log 2>&1 || result=$$?; count reset-x $$result; \
 	result=0; wait $$checks || result=$$?; count signoff $$result; \
 	tail -n 3 $(BUILD)/ci/signoff.log; \

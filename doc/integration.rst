@@ -69,6 +69,16 @@ bit 0 upward.
    * - South
      - none
 
+The table below gives every signal pin with its edge, its place in the
+edge's order, its layer, the centre of its shape in microns from the
+block's lower-left corner, and the clock that times it. It is generated
+from the LEF abstract by ``scripts/check_pins.py --write``, and the view
+script checks each new abstract and netlist against it with the same
+script, so the build fails when the abstract, the netlist and this table
+disagree. The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps.
+
+.. include:: pin_table.inc
+
 3 Clocks
 ========
 

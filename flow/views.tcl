@@ -2,16 +2,26 @@
 #  views.tcl · srde hand-off views at one corner
 # ──────────────────────────────────────────────────────────────────────
 
-# Run as: VIEW_CORNER=slow|fast|typical [VIEW_DB=...] [VIEW_OUT=...]
-#         [VIEW_SPEF=...] openroad -exit -no_init flow/views.tcl
+# Run as: VIEW_CORNER=slow|fast|typical [VIEW_MODE=func|scan_shift]
+#         [VIEW_DB=...] [VIEW_OUT=...] [VIEW_SPEF=...]
+#         openroad -exit -no_init flow/views.tcl
+# The functional session writes the timing model, the mode's SDC and, at
+# the slow corner, the netlist and abstract. The scan shift session
+# writes only its SDC, since the constraints of one session cannot be
+# cleared for another mode.
 
 set corner   [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/srde/stages/6_final.odb"}]
 set out      [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "build/srde/views"}]
+set mode     [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 if {$corner ni {slow fast typical}} {
   puts "views: FAIL, VIEW_CORNER must be slow, fast or typical, not '$corner'"
+  exit 1
+}
+if {$mode ni {func scan_shift}} {
+  puts "views: FAIL, VIEW_MODE must be func or scan_shift, not '$mode'"
   exit 1
 }
 if {![file exists $database]} {
@@ -56,6 +66,25 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   write_spef $spef
   read_spef $spef
   set parasitics "extracted to $spef"
+}
+
+# ── Scan shift constraints ───────────────────────────────────────────
+
+# Written with the grade's values, the corner's derates and the port
+# budgets taken from the clock arrivals, so that the file reads alone.
+if {$mode eq "scan_shift"} {
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_ROLE) $corner
+  read_sdc constraints/scan_shift.sdc
+  if {![info exists parasitics]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, the database has no routing"
+  }
+  write_sdc -no_timestamp $out/srde_scan_shift_$corner.sdc
+  puts "views: $corner corner, scan shift constraints, parasitics $parasitics"
+  puts [format "views: %-48s %10d bytes" $out/srde_scan_shift_$corner.sdc [file size $out/srde_scan_shift_$corner.sdc]]
+  exit 0
 }
 
 # ── Constraints ──────────────────────────────────────────────────────
@@ -104,10 +133,10 @@ foreach arguments $held_drivers {
   set_driving_cell {*}$arguments
 }
 
+write_sdc -no_timestamp $out/srde_func_$corner.sdc
 if {$corner eq "slow"} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/srde.v
   write_abstract_lef -bloat_occupied_layers $out/srde.lef
-  write_sdc -no_timestamp $out/srde.sdc
 }
 
 foreach view [lsort [glob -nocomplain $out/srde*]] {

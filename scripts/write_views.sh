@@ -23,7 +23,12 @@ fail() {
     exit 1
 }
 
-views=(srde_slow.lib srde_fast.lib srde_typical.lib srde.lef srde.v srde.sdc srde_slow.spef srde.gds)
+views=(srde_slow.lib srde_fast.lib srde_typical.lib srde.lef srde.v srde_slow.spef srde.gds)
+for mode in func scan_shift; do
+    for corner in slow fast typical; do
+        views+=("srde_${mode}_${corner}.sdc")
+    done
+done
 
 # ── Inputs ────────────────────────────────────────────────────────────
 
@@ -53,6 +58,14 @@ for corner in slow fast typical; do
         fail "flow/views.tcl stopped at the $corner corner, see $logs/views_$corner.log"
     echo "write_views: $corner corner, $(( $(date +%s) - start )) s"
 done
+for corner in slow fast typical; do
+    start=$(date +%s)
+    VIEW_CORNER=$corner VIEW_MODE=scan_shift VIEW_SPEF=${given_spef:-$VIEW_OUT/srde_slow.spef} \
+        "$openroad" -exit -no_init -threads "$threads" \
+        -log "$logs/views_scan_shift_$corner.log" flow/views.tcl > /dev/null ||
+        fail "flow/views.tcl stopped in scan shift at the $corner corner, see $logs/views_scan_shift_$corner.log"
+    echo "write_views: $corner corner, scan shift constraints, $(( $(date +%s) - start )) s"
+done
 
 # ── Layout ────────────────────────────────────────────────────────────
 
@@ -69,10 +82,33 @@ echo "write_views: GDS, $(( $(date +%s) - start )) s"
 for view in "${views[@]}"; do
     test -s "$VIEW_OUT/$view" || fail "$VIEW_OUT/$view is missing or empty"
 done
+# Each view must hold the block and nothing else at its top.
 for corner in slow fast typical; do
     grep -q "library (srde_$corner)" "$VIEW_OUT/srde_$corner.lib" ||
         fail "$VIEW_OUT/srde_$corner.lib holds no library srde_$corner"
+    cells=$(grep -cE '^ *cell *\(' "$VIEW_OUT/srde_$corner.lib" || true)
+    grep -qE '^ *cell *\("?srde"?\)' "$VIEW_OUT/srde_$corner.lib" && [[ $cells == 1 ]] ||
+        fail "$VIEW_OUT/srde_$corner.lib holds $cells cells, not the one cell srde"
+    for mode in func scan_shift; do
+        grep -qx "current_design srde" "$VIEW_OUT/srde_${mode}_$corner.sdc" ||
+            fail "$VIEW_OUT/srde_${mode}_$corner.sdc is not written for srde"
+        grep -q "^create_clock" "$VIEW_OUT/srde_${mode}_$corner.sdc" ||
+            fail "$VIEW_OUT/srde_${mode}_$corner.sdc defines no clock"
+    done
 done
+[[ $(grep -c '^MACRO ' "$VIEW_OUT/srde.lef") == 1 ]] && grep -qx "MACRO srde" "$VIEW_OUT/srde.lef" ||
+    fail "$VIEW_OUT/srde.lef does not hold the one macro srde"
+grep -qE '^module srde ' "$VIEW_OUT/srde.v" || fail "$VIEW_OUT/srde.v holds no module srde"
+[[ $(grep -c '^module ' "$VIEW_OUT/srde.v") == 1 ]] || fail "$VIEW_OUT/srde.v holds more than the module srde"
+grep -qx '\*DESIGN "srde"' "$VIEW_OUT/srde_slow.spef" || fail "$VIEW_OUT/srde_slow.spef is not extracted from srde"
+top=$("${PYTHON_EXE:-python3}" -c 'import sys, klayout.db as db; l = db.Layout(); l.read(sys.argv[1]); print(" ".join(c.name for c in l.top_cells()))' "$VIEW_OUT/srde.gds") ||
+    fail "$VIEW_OUT/srde.gds could not be read"
+[[ $top == srde ]] || fail "$VIEW_OUT/srde.gds has top cells '$top', not srde"
+
+# The abstract's pins against the netlist's ports and the pin table of
+# the integration notes.
+"${PYTHON:-python3}" scripts/check_pins.py --lef "$VIEW_OUT/srde.lef" --netlist "$VIEW_OUT/srde.v" ||
+    fail "the abstract's pins disagree with the netlist or the pin table"
 for view in "${views[@]}"; do
     printf 'write_views: %-24s %12d bytes\n' "$view" "$(stat -c %s "$VIEW_OUT/$view")"
 done
