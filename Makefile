@@ -172,7 +172,7 @@ final:
 
 # ── Checks ────────────────────────────────────────────────────────────
 
-.PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x clock-report clock-layers-routed clock-layers check-final scan-flush signoff
+.PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x port-report clock-report clock-layers-routed clock-layers check-final scan-flush signoff
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 
@@ -204,6 +204,14 @@ clock-report:
 	done; done; \
 	echo "clock-report: $$failed of 4 corner and mode runs failed"; \
 	test "$$failed" = 0
+
+# Worst setup and hold slack of each interface at SS and FF, for the
+# integration notes: a report, not a check.
+port-report:
+	@for corner in slow fast; do \
+	    PORT_DB=$(CLOCK_DB) PORT_SPEF=$(CLOCK_SPEF) PORT_CORNER=$$corner \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/port_report.tcl || exit 1; \
+	done
 
 # Trunk layers on the routed database and again on the final one, since
 # the ECO's router can lay trunk nets again.
