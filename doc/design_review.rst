@@ -295,3 +295,29 @@ below with its reason and the run that measured it.
        it again
      - The limits hold the die area to 41,300 um2
      - 240.408 x 171.720 um, 41,283 um2, 52.54% (signoff-6)
+   * - C12
+     - The hand-off SDC written for each mode at each corner, with the
+       grade's values and the corner's derates, and each view checked to
+       hold the block alone
+     - The integrator needs both modes' constraints readable without the
+       build folder; one functional SDC at the slow corner was written
+       before
+     - Six SDC views built and checked in signoff-8
+   * - C13
+     - The abstract's pins checked against the netlist's ports and a pin
+       table in the integration notes, generated from the abstract
+     - The integrator places the block from the pin table; nothing tied
+       the two together before
+     - 366 pins agree in signoff-8; the check fails on a moved pin and on
+       five other bad inputs in CI
+   * - C14
+     - The own clock report runs every corner and mode and fails at the
+       end
+     - It stopped at the first miss, so swap-2 had figures at SS only
+     - All four runs pass in signoff-8 (55.5 ps at SS, 45.1 ps at FF)
+   * - C15
+     - A report of each interface's worst setup and hold slack at SS and
+       FF (``make port-report``)
+     - The integration notes give the slack of each interface; signoff
+       gives the worst of all ports only
+     - Figures of signoff-8 in the integration notes, section 3

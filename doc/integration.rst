@@ -9,29 +9,37 @@ The block ``srde`` is one flat ASAP7 layout with ten fakeram macros, designed
 for 850 MHz at the slow corner with aging derates. Its function, ports and
 registers are given in Horsham-SRDE specification and Horsham-SRDE
 interface. The views below are built from the final database by
-``scripts/write_views.sh``, one openroad session a corner. They were last
-built from the layout of run swap-2 (route-3 after the ECO of run eco-4
-and its flavour swap), which run signoff-7 signed off (SIGNOFF PASS) with the
-snapshot port counted from the clock pin.
-The project's own checks still miss on that layout for the clock slew at
-the two half buffers of the trunk (68.1 ps against 60 ps at SS) and for
-the clock trunk layers (see the README and ``signoff/pending``). Neither
-changes the views' timing figures, which come from the extracted layout.
+``scripts/write_views.sh``, one openroad session a corner, as part of
+``make signoff``. The figures in these notes come from run signoff-8, one
+``make signoff`` from a clean checkout of commit ``738ee8b`` (the
+layout swap-3), unless another run is named.
 
 ========  ==================================================================
 View      Content
 ========  ==================================================================
-Database  the routed OpenROAD database
-GDS       the layout, with the fakeram macros as cells that have no drawn
-          content, because the kit provides none
-LEF       the abstract, with the pins in the order of section 2, supply pins
-          on M8 and M9, and obstructions on M1 to M7
-Liberty   the block's timing model at the slow, fast and typical corners,
-          written without the SDC's driving cells
-Netlist   the final Verilog netlist after scan insertion and routing
-SPEF      the extracted parasitics at each corner
-SDC       the constraints by mode (``func`` and ``scan_shift``) with derates
+Database  the routed OpenROAD database (``6_final.odb``)
+GDS       the layout (``srde.gds``), with the fakeram macros as cells that
+          have no drawn content, because the kit provides none
+LEF       the abstract (``srde.lef``), with the pins of section 2 and the
+          supply pins on M8 and M9, and obstructions on M1 to M7
+Liberty   the block's timing model at the slow (``srde_slow.lib``, setup
+          aging derate), fast (``srde_fast.lib``, hold aging derate) and
+          typical (``srde_typical.lib``) corners, each written in a session
+          of its own and without the SDC's driving cells
+Netlist   the final Verilog netlist (``srde.v``) after scan insertion and
+          routing, without fill, tap and decap cells
+SPEF      the extracted parasitics (``srde_slow.spef``); the kit's
+          extraction rules hold one corner, so this file serves every corner
+SDC       the constraints of each mode at each corner
+          (``srde_func_slow.sdc`` to ``srde_scan_shift_typical.sdc``), written
+          out with the values and the corner's derates, so that each reads
+          alone
 ========  ==================================================================
+
+The view script fails when a view is missing or empty, when a view holds
+another cell than ``srde`` (Liberty cell, LEF macro, netlist module, SPEF
+design, SDC design, GDS top cell), and when the abstract's pins disagree
+with the netlist's ports or with the pin table of section 2.
 
 The SDC carries 5% OCV early and late on cells and nets, a 4% late derate on
 cells for setup at the slow corner for aging, a 3% late derate on the capture
@@ -79,67 +87,92 @@ disagree. The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps.
 
 .. include:: pin_table.inc
 
-3 Clocks
+3 Port budgets
+==============
+
+The outside of each interface is budgeted as the requirement sets it. The
+snapshot port counts from the edge at the ``clk`` pin: the CFAR block
+spends 765 ps of the 1,176 ps period, and the block spends the rest, its
+clock insertion included. Its registers sit on an early branch of the
+``core_clk`` tree, and ``snap_ready`` comes straight from a register
+through one port buffer. The snapshot inputs carry hold buffers inside the
+block for the whole insertion at the fast corner, so the CFAR block may
+change its outputs right after the edge at ``clk`` (``-min 0`` in the SDC).
+The result, AXI and scan ports count from the mean clock arrival at their
+registers, so a chip that times the block flat must add the block's mean
+insertion to those budgets (section 4).
+
+The slack below is the worst over the paths that start or end at each
+interface's ports, in the functional mode, from the final database and its
+extracted parasitics (``make port-report`` on the signoff-8 layout): setup
+at the slow corner with the setup aging derate, hold at the fast corner
+with the hold aging derate.
+
+==================  =====  ======  ========================  ===============  ============  ===========
+Interface           Ports  Edge    Outside budget            Counted from     Setup at SS   Hold at FF
+==================  =====  ======  ========================  ===============  ============  ===========
+Snapshot inputs     115    west    765 ps, hold 0 ps         ``clk`` pin      +38.4 ps      +23.6 ps
+``snap_ready``      1      west    765 ps                    ``clk`` pin      +49.4 ps      +153.4 ps
+Result inputs       1      east    530 ps                    mean arrival     +113.8 ps     +23.9 ps
+Result outputs      129    east    530 ps                    mean arrival     +312.6 ps     +43.5 ps
+AXI inputs          57     north   1,176 ps of 2,352 ps      mean arrival     +731.4 ps     +12.9 ps
+AXI outputs         41     north   1,176 ps of 2,352 ps      mean arrival     +885.5 ps     +47.1 ps
+==================  =====  ======  ========================  ===============  ============  ===========
+
+In scan shift every scan and test port has 5 ns of the 10 ns period each
+way. The hold slack in the last column is the margin left at the ports
+for the chip's own hold at FF.
+
+4 Clocks
 ========
 
 ``clk`` carries ``core_clk`` at 1,176 ps. ``aclk`` carries ``axi_clk`` at
 2,352 ps and must be divided by two from the same source, with its rising
 edges aligned to those of ``clk``, because the paths between the two domains
 are timed as synchronous. Inside the block each clock has a tree with
-at most 350 ps of insertion (about 260 ps planned), 80 ps of skew and a 60 ps
-transition at the slow corner. In the swap-2 layout ``core_clk`` reaches its
-registers at 208.6 to 257.2 ps and ``axi_clk`` at 214.9 to 225.0 ps at SS. The two trees are balanced to each other
-within 80 ps, counted from the two pins. Any skew between ``clk`` and
-``aclk`` at the pins adds to that, and the chip's timing of the block must
-include it. In scan shift both pins carry 100 MHz.
+at most 350 ps of insertion, 80 ps of skew and a 60 ps transition at the
+slow corner. The two trees are balanced to each other within 80 ps,
+counted from the two pins. Any skew between ``clk`` and ``aclk`` at the
+pins adds to that, and the chip's timing of the block must include it. In
+scan shift both pins carry 100 MHz.
 
-The snapshot port is budgeted from the clock pin: its 765 ps outside the
-block count from the edge at ``clk``, and the block spends the rest,
-insertion included. Its registers sit on an early branch of the
-``core_clk`` tree, and ``snap_ready`` comes straight from a register
-through one port buffer. The snapshot inputs carry hold buffers inside the
-block for the whole insertion at the fast corner, so the CFAR block may
-change its outputs right after the edge at ``clk`` (``-min 0`` in the SDC).
-The result, AXI and scan port budgets count from the mean clock arrival at
-their registers, so a chip that times the block flat must add the block's
-mean insertion to those budgets (about 260 ps for ``core_clk`` at SS).
+The insertion from each pin to its registers' clock pins, in the
+functional mode with extracted parasitics (the project's clock report on
+the signoff-8 layout), is given below for the top's balancing. The mean is
+what the result, AXI and scan budgets count from.
+
+==========  ======  =====================  ==========  ==========
+Clock       Corner  Insertion (ps)         Mean (ps)   Skew (ps)
+==========  ======  =====================  ==========  ==========
+core_clk    SS      206.0 to 253.6         231.7       47.5
+core_clk    FF      128.9 to 157.9         143.6       29.1
+axi_clk     SS      216.0 to 225.1         222.1       9.1
+axi_clk     FF      124.2 to 130.5         128.8       6.3
+==========  ======  =====================  ==========  ==========
+
+The 116 snapshot port registers take the early branch of ``core_clk``
+(227.2 to 233.4 ps at SS in the tree stage's report, with placement
+parasitics) and are included in the ``core_clk`` rows.
 
 Hold inside the block is repaired with a 12 ps margin in the flow. Flat
 timing at a top has read hold inside a block 4 to 6 ps worse than the block
 alone, so the block keeps at least 5 ps at its own sign-off in both modes:
-+9.9 ps in scan shift and +11.8 ps in the functional mode at FF in run
-signoff-6.
++11.7 ps in scan shift and +11.7 ps in the functional mode at FF
+in run signoff-8.
 
-4 Resets
+5 Resets
 ========
 
 ``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are
 active low and asynchronous, and both edges are synchronized inside. Each can
 be asserted and released in any order relative to the other. ``rst_n`` must
 stay low for at least 9 ``clk`` cycles and ``aresetn`` for at least 4
-``aclk`` cycles, with both clocks running. In scan shift the synchronizers
-are bypassed, so both resets must be held high.
+``aclk`` cycles, with both clocks running. No port accepts a transfer while
+the logic behind it is in reset. In scan shift the synchronizers are
+bypassed, so both resets must be held high.
 
-5 Power
-=======
-
-The supply pins VDD and VSS are the block's M8 and M9 mesh. The block holds
-its static IR drop to 2% of the supply per rail, counted from those pins,
-with 3.5 mW in each active data bank, 0.8 mW in each header memory and the
-logic power of the workload. In a hierarchy the drops of the levels add, so
-this 2% is the block's share, and the chip's grid must hold its drop to
-the block's pins within the chip's share.
-
-6 Routing
-=========
-
-Signals inside the block use M1 to M7 over the whole outline, and M8 and M9
-carry only the power mesh. The chip routes no signal across the block below
-M8. The clock trees of the block are routed on M6 and M7 down to their last
-buffer level.
-
-7 Scan
-======
+6 Scan and test
+===============
 
 The block has eight scan chains, stitched by location after synthesis. Chain
 i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain input and output
@@ -148,16 +181,45 @@ low. The scan flops have only an inverted output, so a chain with an odd
 number of flops shifts out the complement of what was shifted in; the
 lengths are printed by ``scripts/scan_flush.py``. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``aclk``, so no chain changes clock. Shift runs at
-100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, and the port
-delays in shift are 5 ns of the 10 ns period each way. In functional mode
-``test_mode`` and ``scan_en`` must be 0. The timed modes are ``func`` and
-``scan_shift``.
+100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1. In
+functional mode ``test_mode`` and ``scan_en`` must be 0. The timed modes are
+``func`` and ``scan_shift``.
 
-8 Status
+7 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 mesh: M8
+straps of 1 um every 10.8 um and M9 straps of 1 um every 21.6 um, each a
+VDD and VSS pair, over the whole outline. With the workload's activity at
+the typical corner (0.7 V), the block draws 84.5 mW (about 121 mA), the same current in
+each rail, of which the ten memories take 53.8 mW and leakage
+1.4 mW.
+
+The requirement allows 2% of static IR drop per rail, shared out between
+the levels of a hierarchy since their drops add. The block's own drop,
+counted from its M8 and M9 pins with the memories' power of the
+requirement, is 1.22% on VDD and 1.14% on VSS, worst at the data
+banks. The chip's grid may therefore drop at most 0.78% of the supply
+to the block's pins.
+
+8 Routing and keep-outs
+=======================
+
+Signals inside the block use M1 to M7 over the whole outline, and M8 and
+M9 carry only the power mesh. The abstract obstructs M1 to M7 over the
+whole outline, so the chip places no cell and routes no wire on those
+layers inside it. Over the block the chip may route on M8 and M9 only in
+the gaps between the block's straps, keeping the kit's spacing to them,
+and it joins the block's supply at its M8 and M9 straps. The signal pins
+are on the edges at the layers of the table in section 2. The clock trees
+of the block are meant to run on M6 and M7 down to their last buffer
+level; the project's layer report still finds short joins below M6 on
+31 of 115 of the trunk nets (README, status).
+
+9 Status
 ========
 
-The block is not signed off in the requirement's sense, which asks for
-``signoff`` to pass and the project's own checks to pass on one
-``make signoff`` run from a clean checkout. That run has not been made,
-and two own checks miss on the latest layout. The table of targets and
-measured results in the README gives the current status.
+Run signoff-8 is one ``make signoff`` from a clean checkout of commit
+``738ee8b``: ``signoff`` ended SIGNOFF PASS with 28 checks passed. The project's own checks on the
+same layout are listed in the README with their results, and what is still
+open stands in ``signoff/pending``.

@@ -565,7 +565,8 @@ The clock trees are built by script, without the tree builder. Two
 8 um apart, and each drives one half buffer over two of the four buffers
 of the first trunk level, and then a second level of four and 64 taps.
 One root alone drove both halves in the layout of run signoff-7, and the
-halves' inputs saw 68.1 ps at SS over about 230 um of wire. The flops
+halves' inputs saw 68.1 ps at SS over about 230 um of wire; with the twin
+root the worst clock slew is 55.5 ps at SS (run signoff-8). The flops
 are split at the median, alternately in x and y, into 64 groups of equal
 size, and each tap is placed at the centroid of its group. Each trunk
 buffer is placed at the centroid of the buffers that it drives. A trunk
@@ -773,18 +774,21 @@ register, beside the register, 15 on each input in run cts-6. Against the
 mean arrival, the result and AXI ports need hold only for their
 register's offset from the mean.
 
-The figures of run cts-6 (placement parasitics) and of the swap-2 layout
-(extracted parasitics: the insertion from the own clock report, the slack
-from run signoff-6) are listed below.
+The tree stage of run cts-7 reported the early branch at 227.2 to
+233.4 ps and the main tree at 240.8 to 279.8 ps at SS with placement
+parasitics. The figures of the signoff-8 layout, with extracted
+parasitics (the insertion from the own clock report, the ``snap_ready``
+slack from ``signoff`` and the inputs' slack from the port report), are
+listed below.
 
-=====================================  ===================  ====================
-Item                                   cts-6                signoff-6
-=====================================  ===================  ====================
-``core_clk`` insertion, SS             229.9 to 281.8 ps    208.6 to 257.2 ps
-``snap_ready`` setup from the pin, SS  +19.5 ps             +47.8 ps
-Snapshot input setup, SS               +59.2 ps             +34.3 ps
-Snapshot input hold, FF                +14.5 ps             +23.2 ps
-=====================================  ===================  ====================
+=====================================  ====================
+Item                                   signoff-8
+=====================================  ====================
+``core_clk`` insertion, SS             206.0 to 253.6 ps
+``snap_ready`` setup from the pin, SS  +49.4 ps
+Snapshot input setup, SS               +38.4 ps
+Snapshot input hold, FF                +23.6 ps
+=====================================  ====================
 
 14 Size
 =======
@@ -803,9 +807,9 @@ Count                                       Cells         Run
 Requirement's estimate                      about 50,000
 Plan before synthesis                       55,000
 Planned size after the first synthesis      100,000
-Synthesis of the current RTL                101,955       syn-4
-Placed, with port and repair buffers        103,980       place-5
-Final layout, with tree and hold buffers    110,469       signoff-6
+Synthesis of the current RTL                101,945       syn-5
+Placed, with port and repair buffers        103,980       place-7
+Final layout, with tree and hold buffers    110,506       signoff-8
 ==========================================  ============  ===================
 
 The synthesized count of each unit in run syn-2 is listed below next to the

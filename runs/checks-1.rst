@@ -24,6 +24,10 @@ Check                    Bad input                                   Result
 ``scan_flush.py``        place-1 netlist, ``--break-enable 5``       FAIL, 1,072 of 1,072 bits unknown on chain 5
 ``scan_flush.py``        place-1 and cts-1 netlists as they are      PASS, chains of 1,008 to 1,009 flops and one of 85
 ``reset_x_check.sh``     reset taken off ``axi_bvalid``              FAIL (commit 752617a; also off ``snap_ready``)
+``check_pins.py``        swap-2 pin table with ``snap_data[1]`` at   FAIL, 1 difference: y is 47.868 um in the abstract
+                         y 47.900 um
+``check_pins.py``        the swap-2 abstract, netlist and table      PASS, 366 signal pins agree; VDD and VSS on M8-M9
+``port_report.tcl``      a SPEF path that does not exist             FAIL, no parasitics at the path
 =======================  ==========================================  ======================================================
 
 The ``gcd`` run also showed how the router treats the clock layers. Global
@@ -39,3 +43,10 @@ enable or clock pin, since a simulation of the whole netlist took 459 s for
 to take its scan input turns unknown. Two neighbouring scan inputs swapped
 in a copy of the netlist were found only by the count of flops in no chain,
 because the shorter chain still shifts correctly.
+
+The pin check's own tests (``tests/test_check_pins.py``, run by CI) write
+a small abstract, netlist and table and see the check fail on a moved pin,
+a swapped order, a wrong layer, a port missing from the abstract, a supply
+on a signal layer and a missing table. The port report is a report and not
+a check, but it fails when a group has no timed path or the parasitics are
+missing, so that the integration notes never take a blank as a figure.

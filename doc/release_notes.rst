@@ -1,0 +1,84 @@
+=====================================
+Horsham-SRDE release notes, 1.0 draft
+=====================================
+
+1 What the block is
+===================
+
+``srde`` is the super-resolution Doppler estimator of a 4D imaging radar
+processor. For every range-Doppler cell that the CFAR detector flags it
+takes 64 chirps of complex slow-time samples, forms the 8x8 forward-backward
+smoothed real covariance, diagonalizes it by parallel-ordered cyclic Jacobi
+and solves real-valued unitary ESPRIT for up to two sources. One 128-bit
+result beat leaves per cell, and an AXI4-Lite port holds its configuration,
+status and counters. It is one flat ASAP7 block of 240.408 x 171.720 um with
+eight 256x64 and two 64x28 fakeram macros, closed at 850 MHz (1,176 ps) at
+SS, 0.63 V, 100 C with aging derates.
+
+2 Status of 1.0
+===============
+
+1.0 is not released. The release bars (``signoff run signoff/srde.toml
+--release``) allow nothing open, and one item of the requirement is still
+open: the clock trunks are not yet on M6 and M7 alone (31 of 115 trunk nets carry wire below M6 in the project's layer report). These notes describe the candidate built by run signoff-8,
+which is one ``make signoff`` from a clean checkout of commit
+``738ee8b``.
+
+3 Figures of run signoff-8
+==========================
+
+Run signoff-8 took 2 h 46 min at 14 threads, with ``signoff`` at 15
+cores, and ended SIGNOFF PASS with 28 checks passed.
+
+==================================  ==========================================
+Item                                signoff-8
+==================================  ==========================================
+Setup, 1,176 ps at SS with aging    +22.3 ps (func SS), met at SS, TT and FF
+                                    in both modes
+Hold at FF with aging               +11.7 ps in both modes
+``snap_ready`` from the clock pin   +49.4 ps at SS
+Snapshot inputs from the clock pin  setup +38.4 ps at SS, hold +23.6 ps at FF
+Clock slew, insertion, skew         55.5 ps; core_clk 206.0 to 253.6 ps,
+                                    skew 47.5 ps; axi_clk 216.0 to 225.1 ps
+                                    (SS, own clock report)
+Static IR drop                      VDD 1.22%, VSS 1.14%; 84.5 mW at TT
+Routing, DRC, LVS                   0 markers, clean, clean
+Die and utilization                 240.408 x 171.720 um, 52.55%
+Cells                               101,945 after synthesis, 110,506 placed
+SLVT share                          0.13%
+Throughput and latency (bench)      2,083 cycles per cell, 3,557 cycles
+Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% and
+                                    85% of control mutants caught
+Scan chains, reset                  8 chains shift; no control output
+                                    unknown after reset
+Clock trunk layers                  31 of 115 trunk nets with wire below M6
+                                    (miss)
+==================================  ==========================================
+
+4 Views
+=======
+
+``make signoff`` builds the hand-off views from the final database into
+``build/srde/views``; none of them is committed. They are the routed
+database, the GDS, the LEF abstract with the pins in the order of the
+integration notes and the supply pins on M8 and M9, Liberty at the slow,
+fast and typical corners, the netlist without fill, taps or decaps, the
+extracted SPEF, and the SDC of each mode at each corner written out to read
+alone. Horsham-SRDE integration, section 1, describes each, and its section
+2 gives the pin table that the view script checks the abstract and the
+netlist against.
+
+5 Open items
+============
+
+- Clock trunks on M6 and M7 only. The requirement asks for a clean
+  clock-layer report from the routed database. Three attempts have missed
+  it; ``signoff/pending`` gives the best figure and the causes found (the
+  global router puts some whole trunk nets on M4 and M5 although the
+  clock layer range is set, and the detailed router leaves its M6-M7
+  guides for short detours under the grid's via stacks and near the
+  buffer pins). Run route-6 tried routing the trunk nets first (runs,
+  record signoff-8).
+- The cause of the router's DRT-1231 stops (wires ending on a pin's M2
+  shape away from its access points) is not fixed at the main route: the
+  ECO lays those nets again whenever it routes (4,840 nets in eco-5).

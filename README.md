@@ -9,33 +9,28 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: SIGNOFF PASS (run signoff-7) on the rebuilt layout, under the
-limits that count the snapshot port from the clock pin, with two of the
-project's own checks still missing.** The RTL, model and testbench
-are complete and pass. After the locked limits came to count the snapshot
-port from the clock pin, the RTL was changed once after its freeze
-(`snap_ready` from a register of its own, a three-stage core reset
-synchronizer) and the block was rebuilt from synthesis at full size:
-placement, a clock tree built by script with an early branch for the
-snapshot port registers, routing, an ECO, a flavour swap, fill and GDS.
-Run signoff-7 ran the whole `signoff run` on that layout (swap-2) and
-ended SIGNOFF PASS with 28 checks passed; run signoff-6 before it had
-failed only the `clocks` check, which could not run while the registers
-clocked apart were named by port. Setup
-and hold are met in both modes at SS, TT and FF, with at least 9.9 ps of
-hold, `snap_ready` meets its budget from the clock pin by 47.8 ps, and data
-slew, static IR drop, routing, DRC and LVS pass. The project's own checks
-on that layout pass for the outline, the scan chains and the reset; the
-clock report misses by 8.1 ps of clock slew at two pins, and the clock
-trunk layers miss on 40 of 114 trunk nets. The tree script was improved
-since (run route-4: 55.5 ps worst clock slew, 29 of 115 trunk nets), so
-a build of this commit gives a different layout, which has not been
-signed off. `make signoff` has not been run from a clean checkout in one
-go; the stages of this session add up to about 3.5 hours. Each miss is
-listed with its figure and cause in `signoff/pending`, and each run in
-`runs/`.
+**Status: SIGNOFF PASS (run signoff-8) from one `make signoff` on a clean
+checkout of commit `738ee8b`, with one of the project's own checks still
+missing: the clock trunk layers.** The RTL, model and testbench are
+complete and pass. Run signoff-8 built the block from synthesis through
+placement, the scripted clock tree, routing, the ECO, the flavour swap,
+fill, GDS and the hand-off views, and then ran `signoff run --record` and
+the own checks, in one go in 2 h 46 min at 14 threads (15 cores for
+`signoff`). `signoff` ended SIGNOFF PASS with 28 checks passed. Setup and
+hold are met in both modes at SS, TT and FF, with at least 11.7 ps of hold;
+`snap_ready` meets its budget from the clock pin by 49.4 ps; data slew,
+static IR drop, routing, DRC and LVS pass. Of the own checks, the clock
+report (every corner and mode), the outline, the scan chains and the reset
+pass; the clock trunk layers miss on 31 of 115 trunk nets on the routed and
+the final database. Three attempts have missed that report, and
+`signoff/pending` gives the best figure and the cause found. So release 1.0
+(`signoff run --release`, which allows nothing open) is not yet made; the
+draft release notes are in `doc/release_notes.rst`. The commits after
+`738ee8b` change documents, records, the interface report script
+(`make port-report`) and the comment line of the generated pin table; none
+changes a stage or a check of `make signoff`.
 
-![final srde, swap-2 layout of run signoff-7](runs/images/signoff-6.png)
+![final srde, swap-3 layout of run signoff-8](runs/images/signoff-8.png)
 
 ## Targets and results
 
@@ -44,27 +39,27 @@ measured figure and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +27.0 ps (func SS), extracted parasitics | signoff-7 |
-| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +9.9 ps (scan_shift FF), +11.8 ps in func | signoff-7 |
-| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +47.8 ps at SS; inputs setup +34.3 ps at SS, hold +23.2 ps at FF | signoff-7 |
+| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +22.3 ps (func SS), extracted parasitics | signoff-8 |
+| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +11.7 ps (func and scan_shift FF) | signoff-8 |
+| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +49.4 ps at SS; inputs setup +38.4 ps at SS, hold +23.6 ps at FF | signoff-8 (`make port-report` for the inputs) |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,557 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
 | Jacobi step span | 70 cycles | 64 | bench `workload` (STEP_MAX) |
-| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,955 cells after synthesis, 110,469 in the final layout (the specification, section 14, gives the reasons by unit) | syn-4, signoff-6 |
-| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.54% | signoff-6 (own final floorplan check passes too) |
-| SLVT share | 28% of cells | 0.13% | swap-2 layout (own final floorplan check) |
-| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-6 (`coverage`) |
-| Mutants, all and control | 85%, 70% | 96.7%, 85% (4 survivors, `runs/mutants-1.rst`) | signoff-6 (`mutants`) |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 208.6 to 257.2 ps, skew 48.6 ps; axi_clk 214.9 to 225.0 ps, at SS | swap-2 layout (own clock report) |
-| Clock slew | 60 ps | 68.1 ps at the two half buffers' inputs at SS (miss); 55.5 ps worst with the tree of commit `66bc9b8` (route-4, not signed off) | swap-2 layout, route-4 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 40 of 114 trunk nets with wire below M6 (miss); 29 of 115 on route-4 | swap-2 layout, route-4 (own layer report) |
-| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 113.8 ps | signoff-6 |
-| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-6 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-6 |
-| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | eco-4, signoff-6 |
-| Scan chains | shift through every chain | 8 chains pass on the final netlist | swap-2 layout (scan flush) |
-| Reset | no control output unknown | every control output known over 206 cycles | swap-2 layout (four-state reset check) |
+| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,945 cells after synthesis, 110,506 in the final layout (the specification, section 14, gives the reasons by unit) | signoff-8 |
+| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.55% | signoff-8 (own final floorplan check passes too) |
+| SLVT share | 28% of cells | 0.13% (147 of 110,506) | signoff-8 (own final floorplan check) |
+| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-8 (`coverage`) |
+| Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-8 (`mutants`) |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 206.0 to 253.6 ps, skew 47.5 ps; axi_clk 216.0 to 225.1 ps, skew 9.1 ps, at SS | signoff-8 (own clock report, every corner and mode) |
+| Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
+| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss) | signoff-8 (own layer report) |
+| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 113.4 ps | signoff-8 |
+| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-8 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-8 |
+| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-8 |
+| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-8 (scan flush) |
+| Reset | no control output unknown | every control output known over 206 cycles | signoff-8 (four-state reset check) |
 
 ## RTL freeze
 
@@ -108,13 +103,16 @@ command. Only its SIGNOFF PASS counts as signed off.
     make grt route        # global route with repair, detailed route (about 15 and 37 min)
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 35 min)
     make final ECO=0      # the same from the routed database, without the ECO
-    make signoff          # every stage from a clean checkout, then signoff and the own checks
+    make signoff          # every stage from a clean checkout, then signoff and the own checks (2 h 46 min in signoff-8)
+    make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
     make ci               # what CI runs
 
 The flow runs at 14 threads and `signoff` at 15 cores (`NUM_CORES` and
 `SIGNOFF_CORES` in the Makefile), since routing repeats exactly only at a
-fixed thread count. The times above are those of this session's runs at
-14 threads on this machine's 15 cores.
+fixed thread count. The times above are those of run signoff-8 at 14
+threads on this machine's 15 cores: synthesis 381 s, placement 1,876 s,
+clock tree 375 s, global route 592 s, detailed route 1,577 s, ECO 1,256 s,
+views about 11 min, `signoff` 31 min and the own checks about 17 min.
 
 Each stage saves its database in `build/srde/stages` and reruns only when
 the content of its script, its input database or the constraints change.
@@ -123,11 +121,12 @@ project's own checks, which cover what the command does not measure:
 
 | Check | Target | Script |
 |---|---|---|
-| Clock slew at every clock pin, insertion, skew, both clocks, each corner and mode | 60 ps, 350 ps, 80 ps | `scripts/clock_report.tcl` (`make clock-report`) |
-| Clock trunk on M6 and M7, root to the last buffer level, with pin-access stubs listed, on the routed and the final database | only stubs below | `scripts/clock_layers.py` (`make clock-layers-routed clock-layers`) |
-| Outline, utilization, SLVT share, pin sides, order and tracks, chains | 1.4:1, 52%, 28% | `scripts/check_floorplan.py --final` (`make check-final`) |
+| Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
+| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss) | signoff-8 (own layer report) |
+| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.55% | signoff-8 (own final floorplan check passes too) |
 | Scan shift through every chain on the final netlist | each chain passes | `scripts/scan_flush.py` (`make scan-flush`) |
 | No control output unknown after reset, four-state | none | `scripts/reset_x_check.sh` (`make reset-x`) |
+| Abstract pins against the netlist's ports and the integration notes' pin table (inside `make views`) | all agree | `scripts/check_pins.py` |
 
 Each of these was seen to fail once on a bad input; the runs are named in
 the run records. The snapshot budget script counted from the clock pin was
@@ -137,6 +136,6 @@ in `signoff/pending` under a key without a colon.
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/srde.toml --only lock,design,bench,coverage,mutants`, the model's tests,
 synthesis and the flow through global placement, `signoff run --early` on
-the placed database, the floorplan and scan target check and the four-state
-reset check. The layout stages after global placement take hours and run
+the placed database, the floorplan and scan target check, the four-state
+reset check and the pin check's tests on small inputs. The layout stages after global placement take hours and run
 only in `make signoff`.
