@@ -49,10 +49,21 @@ swap-2     ECO          +27.0     0.0         +11.6      n/a       n/a    n/a   
 signoff-6  sign-off     +27.0     0.0         +9.9       0         0      14,681       FAIL: clocks not run, offset names
 signoff-7  sign-off     +27.0     0.0         +9.9       0         0      14,681       swap-2 layout; PASS, figures recorded
 route-4    route        n/a       n/a         n/a        n/a       0      n/a          twin root; clock slew 55.5, layers 29/115
+grt-6      global rt.   n/a       n/a         n/a        0         n/a    n/a          probe: trunk net on M4-M5 guides at once
+syn-5      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 738ee8b, 101,945 cells
+place-7    placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, 50.92%, repeats place-5
+cts-7      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          twin root, early branch 227-233 ps
+grt-7      global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
+route-5    route        n/a       n/a         n/a        n/a       0      n/a          26 min; trunk layers 31 of 115 nets
+eco-5      ECO          +21.6     0.0         +12.0      n/a       0      n/a          269 cells, 5,360 nets relaid, 21 min
+swap-3     ECO          +22.3     0.0         +11.7      n/a       n/a    n/a          4 drivers to SLVT, slew misses 0
+signoff-8  sign-off     +22.3     0.0         +11.7      0         0      14,685       make signoff in one go, 2 h 46 min; PASS
+route-6    route        n/a       n/a         n/a        n/a       n/a    n/a          probe: trunk nets routed first, 11/115
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
 inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
 record signoff-2, runs eco-3, swap-1, signoff-4 and signoff-5 the
-record signoff-4, and runs syn-4 to signoff-7 the record signoff-6. Hold in the signoff-1 row is the worst of both modes at
+record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, syn-5 to
+signoff-8 and route-6 the record signoff-8. Hold in the signoff-1 row is the worst of both modes at
 all corners.
