@@ -23,7 +23,10 @@ static IR drop, routing, DRC and LVS pass. Of the own checks, the clock
 report (every corner and mode), the outline, the scan chains and the reset
 pass; the clock trunk layers miss on 31 of 115 trunk nets on the routed and
 the final database. Three attempts have missed that report, and
-`signoff/pending` gives the best figure and the cause found. So release 1.0
+`signoff/pending` gives the best figure and the causes found; a fourth,
+routing the trunk nets first with the lower layers blocked outside their
+pin windows, left 11 of 115 outside the flow (run route-6) and is not yet
+in the route stage. So release 1.0
 (`signoff run --release`, which allows nothing open) is not yet made; the
 draft release notes are in `doc/release_notes.rst`. The commits after
 `738ee8b` change documents, records, the interface report script
@@ -53,7 +56,7 @@ measured figure and names the run that gave it.
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-8 (`mutants`) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 206.0 to 253.6 ps, skew 47.5 ps; axi_clk 216.0 to 225.1 ps, skew 9.1 ps, at SS | signoff-8 (own clock report, every corner and mode) |
 | Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss) | signoff-8 (own layer report) |
+| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss); 11 of 115 with the trunk nets routed first, outside the flow | signoff-8, route-6 (own layer report) |
 | Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 113.4 ps | signoff-8 |
 | Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-8 |
 | DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-8 |
@@ -122,7 +125,7 @@ project's own checks, which cover what the command does not measure:
 | Check | Target | Script |
 |---|---|---|
 | Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss) | signoff-8 (own layer report) |
+| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss); 11 of 115 with the trunk nets routed first, outside the flow | signoff-8, route-6 (own layer report) |
 | Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.55% | signoff-8 (own final floorplan check passes too) |
 | Scan shift through every chain on the final netlist | each chain passes | `scripts/scan_flush.py` (`make scan-flush`) |
 | No control output unknown after reset, four-state | none | `scripts/reset_x_check.sh` (`make reset-x`) |
