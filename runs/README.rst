@@ -59,11 +59,12 @@ eco-5      ECO          +21.6     0.0         +12.0      n/a       0      n/a   
 swap-3     ECO          +22.3     0.0         +11.7      n/a       n/a    n/a          4 drivers to SLVT, slew misses 0
 signoff-8  sign-off     +22.3     0.0         +11.7      0         0      14,685       make signoff in one go, 2 h 46 min; PASS
 route-6    route        n/a       n/a         n/a        n/a       n/a    n/a          probe: trunk nets routed first, 11/115
+route-7    route        n/a       n/a         n/a        n/a       0      n/a          trunks stage on branch trunk-first, 11/115
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
 inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
 record signoff-2, runs eco-3, swap-1, signoff-4 and signoff-5 the
 record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, syn-5 to
-signoff-8 and route-6 the record signoff-8. Hold in the signoff-1 row is the worst of both modes at
+signoff-8, route-6 and route-7 the record signoff-8. Hold in the signoff-1 row is the worst of both modes at
 all corners.

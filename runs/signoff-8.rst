@@ -200,3 +200,19 @@ the other nets as special nets in one database stopped the router at the
 end of the first pass (a crash in ``updateDbAccessPoints``), and a DEF
 read with ``read_def -incremental`` brought no wiring in. Neither pass is
 in the flow yet, so signoff-8 does not have it.
+
+route-7
+=======
+
+The two passes were then written as a stage of their own,
+``flow/trunks.tcl``, ahead of ``flow/route.tcl``, which copies the trunk
+wiring in with ``append`` before it routes. They stand on the local branch
+``trunk-first`` and not on the main line, since the main line must build
+the layout that signoff-8 signed off. From signoff-8's global route at
+fourteen threads, the trunk stage took 7 min (0 markers) and the route
+25 min (0 markers, peak 17.6 GB), and the clock layer report read the same
+11 of 115 trunk nets as route-6. A first version traced only the nets
+marked CLOCK and found 102 trunk nets, and another removed nets while it
+still looked for trunks, which hid 13 of them; the stage now traces the
+clock network from the ports as the report does, before it removes any
+net.
