@@ -264,10 +264,31 @@ proc trunk_mean_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Whether a point lies in the core and at least `halo` from every macro.
+proc trunk_clear {point halo} {
+  lassign $point x y
+  set core [[trunk_block] getCoreArea]
+  if {$x < [$core xMin] + $halo || $x > [$core xMax] - $halo || $y < [$core yMin] + $halo || $y > [$core yMax] - $halo} {
+    return 0
+  }
+  foreach inst [[trunk_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Delays the root of one clock with buffers in front of its root buffer
 # until its mean register arrival is within the tolerance of the other's.
 # Each buffer stands `step` west of the one it feeds, since a chain of
-# buffers in one spot is joined on the low layers.
+# buffers in one spot is joined on the low layers, or `step` south where
+# the spot west lies on a macro: in signoff-8, aclk_delay_3 was put on a
+# north memory, legalized one row from aclk_delay_2, and the two were
+# joined on M2-M3 (route-7).
 proc trunk_balance {port clock reference cell tolerance limit step} {
   set block [trunk_block]
   set root [$block findInst ${port}_root]
@@ -280,7 +301,11 @@ proc trunk_balance {port clock reference cell tolerance limit step} {
     }
     set net [[$root findITerm A] getNet]
     lassign [trunk_location $root] x y
-    set root [trunk_buffer ${port}_delay_$count $cell $net [list [$root findITerm A]] [list [expr {$x - $step}] $y]]
+    set point [list [expr {$x - $step}] $y]
+    if {![trunk_clear $point 2000]} {
+      set point [list $x [expr {$y - $step}]]
+    }
+    set root [trunk_buffer ${port}_delay_$count $cell $net [list [$root findITerm A]] $point]
     estimate_parasitics -placement
   }
   utl::warn FLW 934 "$clock still $tolerance ps or more ahead of $reference after $limit delay buffers."

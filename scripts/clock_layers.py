@@ -260,10 +260,23 @@ def check_trunk(net, dbu):
 # ── Main ─────────────────────────────────────────────────────────────
 
 def main():
-    if len(sys.argv) > 2:
-        print("usage: clock_layers.py [ROUTED.odb]")
+    # --nets FILE judges the nets named in FILE, one a line, as trunk nets.
+    # The trunk pass of the route stage (flow/trunks.tcl) uses it on its
+    # copy of the design, which holds no leaf nets, so that the buffers
+    # that a tap drives have no output net there.
+    args = sys.argv[1:]
+    names = None
+    if len(args) >= 2 and args[0] == "--nets":
+        names_path = Path(args[1])
+        if not names_path.is_file():
+            print(f"clock_layers: FAIL, {names_path} does not exist")
+            return 1
+        names = [line.strip() for line in names_path.read_text().splitlines() if line.strip()]
+        args = args[2:]
+    if len(args) > 1:
+        print("usage: clock_layers.py [--nets FILE] [ROUTED.odb]")
         return 2
-    path = Path(sys.argv[1] if len(sys.argv) == 2 else DEFAULT_DATABASE)
+    path = Path(args[0] if args else DEFAULT_DATABASE)
     if not path.is_file():
         print(f"clock_layers: FAIL, {path} does not exist")
         return 1
@@ -273,13 +286,22 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     print(f"Clock trunk layers of {path}")
 
-    nets = clock_nets(block)
     trunks = []
-    leaves = []
-    for net in nets:
-        driver, loads = describe(net)
-        (trunks if loads["buf"] else leaves).append((net, driver, loads))
-    print(f"{len(nets)} clock nets: {len(trunks)} trunk, {len(leaves)} leaf (leaf nets are not judged)")
+    if names is None:
+        nets = clock_nets(block)
+        leaves = []
+        for net in nets:
+            driver, loads = describe(net)
+            (trunks if loads["buf"] else leaves).append((net, driver, loads))
+        print(f"{len(nets)} clock nets: {len(trunks)} trunk, {len(leaves)} leaf (leaf nets are not judged)")
+    else:
+        for name in names:
+            net = block.findNet(name)
+            if net is None:
+                print(f"clock_layers: FAIL, trunk net {name} is not in {path}")
+                return 1
+            trunks.append((net, *describe(net)))
+        print(f"{len(trunks)} trunk nets named in {names_path}")
     if not trunks:
         print("clock_layers: FAIL, no clock trunk net found")
         return 1
