@@ -112,13 +112,13 @@ grt: cts
 	$(call stage,grt,$(STAGES)/4_cts.odb,$(STAGES)/5_1_grt.odb)
 
 route: grt
-	$(call stage,trunks,flow/trunk_hold.tcl $(STAGES)/5_1_grt.odb,$(STAGES)/5_2_trunks.odb)
-	$(call stage,route,flow/trunk_hold.tcl $(STAGES)/5_1_grt.odb $(STAGES)/5_2_trunks.odb,$(STAGES)/5_2_route.odb)
+	$(call stage,trunks,flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb,$(STAGES)/5_2_trunks.odb)
+	$(call stage,route,flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb $(STAGES)/5_2_trunks.odb,$(STAGES)/5_2_route.odb)
 
 # The ECO reads parasitics extracted from the routed database in a session
 # of its own, since extraction drops the router's patches from a database
 # written after it.
-ECO_INPUTS = flow/eco_nets.tcl flow/trunk_hold.tcl $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
+ECO_INPUTS = flow/eco_nets.tcl flow/trunk_nets.tcl $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
 
 # A detailed route that stops on a pin without an access point (DRT-1231)
 # is run again in a fresh session, which also reroutes that pin's net;

@@ -200,25 +200,19 @@ if {[dict size $dirty] > 0} {
   }
 }
 
-# ── Clock trunks held ────────────────────────────────────────────────
+# ── Clock trunks ─────────────────────────────────────────────────────
 
-# The trunk nets keep the wiring of the trunk pass (flow/trunks.tcl):
-# they are held as fixed metal through the detailed route below and
-# copied back from the routed database after it (flow/trunk_hold.tcl).
-# A held net needs no access point, so a trunk net listed only for a
-# pin bridge is not laid again; one whose pins the ECO changed is.
-source flow/trunk_hold.tcl
-set trunk_names [trunk_hold_nets $block]
-set held_trunks {}
-foreach name $trunk_names {
+# The trunk nets keep the wiring of the trunk pass (flow/trunks.tcl), so
+# a trunk net listed only for a pin bridge is not laid again here: the
+# router would route it on its own choice of layers. Should the router
+# then stop on a trunk pin without an access point, the next attempt
+# lays that net again (below), and the layer report shows it.
+source flow/trunk_nets.tcl
+foreach name [trunk_nets_find $block] {
   if {[dict exists $bridges $name] && ![dict exists $pins_changed $name]} {
     dict unset dirty $name
     dict unset bridges $name
-  }
-  if {![dict exists $dirty $name]} {
-    lappend held_trunks $name
-  } else {
-    puts $report "Trunk net laid again by the router: $name"
+    puts $report "Trunk net kept although it ends on a pin away from its access point: $name"
   }
 }
 
@@ -242,14 +236,9 @@ if {[dict size $dirty] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  set trunk_db [odb::dbDatabase_create]
-  odb::read_db $trunk_db $stages/5_2_route.odb
-  set trunk_block [[$trunk_db getChip] getBlock]
-  puts $report "Trunk nets held  [trunk_hold $block $trunk_block $held_trunks]"
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set text [utl::teeStringEnd]
-  trunk_release $block $trunk_block $held_trunks
   if {$failed} {
     set found [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
     set fresh [lmap pin $found {expr {$pin in $access_pins ? [continue] : $pin}}]

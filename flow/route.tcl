@@ -18,20 +18,33 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # ── Trunk wiring ─────────────────────────────────────────────────────
 
 # The clock trunk nets were routed first on M6 and M7 (flow/trunks.tcl).
-# They are held as fixed metal while the rest of the design is routed
-# around them, and their wiring, patches included, is copied back after
-# (flow/trunk_hold.tcl).
-source flow/trunk_hold.tcl
-set block [ord::get_db_block]
+# Their wiring is copied in net by net, patches included, and the rest
+# of the design is routed around it. The router keeps a routed net's
+# wires unless a marker needs them moved: in route-7 the full route left
+# every trunk net as the trunk pass had laid it. Holding the trunk nets
+# as special nets instead stopped the router at its end, in
+# updateDbAccessPoints (route-8).
 set trunk_db [odb::dbDatabase_create]
 odb::read_db $trunk_db $stages/5_2_trunks.odb
-set trunk_block [[$trunk_db getChip] getBlock]
-set names [trunk_hold_nets $block]
-if {[llength $names] == 0} {
-  puts "route: FAIL, no clock trunk net found"
+set copied 0
+foreach source [[[$trunk_db getChip] getBlock] getNets] {
+  if {[$source getSigType] in {POWER GROUND} || [$source getWire] eq "NULL"} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet [$source getName]]
+  if {$net eq "NULL"} {
+    puts "route: FAIL, trunk net [$source getName] is not in the design"
+    exit 1
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  incr copied
+}
+if {$copied == 0} {
+  puts "route: FAIL, no trunk wiring in $stages/5_2_trunks.odb"
   exit 1
 }
-puts "route: [trunk_hold $block $trunk_block $names] trunk nets held from $stages/5_2_trunks.odb"
+puts "route: trunk wiring of $copied nets copied"
 
 # ── Detailed route ───────────────────────────────────────────────────
 
@@ -39,8 +52,5 @@ detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-
-trunk_release $block $trunk_block $names
-puts "route: [llength $names] trunk nets released with their wiring"
 
 write_db $stages/5_2_route.odb

@@ -21,11 +21,11 @@ set units [$block getDbUnitsPerMicron]
 
 # ── Trunk nets ───────────────────────────────────────────────────────
 
-source flow/trunk_hold.tcl
+source flow/trunk_nets.tcl
 
 # The trunk nets are found before any net is removed, since a trunk net
 # is known by the net that its buffer drives.
-set names [trunk_hold_nets $block]
+set names [trunk_nets_find $block]
 set trunks [lmap name $names {$block findNet $name}]
 set others {}
 foreach net [$block getNets] {
@@ -349,7 +349,7 @@ proc low_boxes {wire} {
       }
     }
   }
-  foreach patch [trunk_hold_patches $wire] {
+  foreach patch [trunk_nets_patches $wire] {
     set layer [[lindex $patch 0] getName]
     if {$layer in {M2 M3 M4 M5}} {
       dict lappend boxes $layer [lrange $patch 1 end]
@@ -406,7 +406,7 @@ if {[llength $failing] > 0} {
 # ── Markers ──────────────────────────────────────────────────────────
 
 # Markers left inside the windows would stay in the layout, since the
-# route stage holds these wires fixed. Where any are left, the blockages
+# route stage keeps these wires. Where any are left, the blockages
 # are lifted and the router mends them, on any layer; the layer report
 # then lists what that took below M6.
 if {[marker_count build/srde/reports/5_2_trunks_drc.rpt] > 0} {

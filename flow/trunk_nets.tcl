@@ -1,19 +1,8 @@
 # ──────────────────────────────────────────────────────────────────────
-#  trunk_hold.tcl · srde clock trunk nets: found, held and released
+#  trunk_nets.tcl · srde clock trunk nets and the patches of a wire
 # ──────────────────────────────────────────────────────────────────────
 
-# Sourced by flow/trunks.tcl, flow/route.tcl and flow/eco.tcl.
-#
-# The detailed router rips up and lays again any net in a tile that holds
-# a marker, the clock trunks too: in route-7 the full route moved six
-# trunk nets that the trunk pass had laid on M6-M7 onto M5 near their
-# pins. Wire type FIXED does not stop it. A held trunk net is made a
-# special net for the length of one detailed_route, its wiring copied in
-# as special wires, so that the router treats it as fixed metal of that
-# net and routes the rest around it; its pins are marked special too,
-# since the router otherwise looks for access points on them. Releasing
-# it takes the special wires off and copies the regular wiring back from
-# a source database, patches included (dbWire append).
+# Sourced by flow/trunks.tcl and flow/eco.tcl.
 
 # ── Trunk nets ───────────────────────────────────────────────────────
 
@@ -22,7 +11,7 @@
 # as scripts/clock_layers.py traces it. A trunk net is a clock net that
 # drives a buffer with an output net: the layer report counts from the
 # root to the last buffer level.
-proc trunk_hold_output_net {inst} {
+proc trunk_nets_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return [$iterm getNet]
@@ -31,7 +20,7 @@ proc trunk_hold_output_net {inst} {
   return "NULL"
 }
 
-proc trunk_hold_nets {block} {
+proc trunk_nets_find {block} {
   set pending {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -60,7 +49,7 @@ proc trunk_hold_nets {block} {
       if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      set following [trunk_hold_output_net [$iterm getInst]]
+      set following [trunk_nets_output [$iterm getInst]]
       if {$following ne "NULL"} {
         lappend pending $following
       }
@@ -71,7 +60,7 @@ proc trunk_hold_nets {block} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
-          && [trunk_hold_output_net $inst] ne "NULL"} {
+          && [trunk_nets_output $inst] ne "NULL"} {
         lappend trunks $name
         break
       }
@@ -80,14 +69,14 @@ proc trunk_hold_nets {block} {
   return [lsort $trunks]
 }
 
-# ── Hold and release ─────────────────────────────────────────────────
+# ── Patches ──────────────────────────────────────────────────────────
 
 # Patches (RECT) are stored as an opcode holding the first offset and
 # three operands after it, relative to the last point of their path. The
 # path iterator leaves them out, and the binding cannot return the
 # decoder's offsets, so the offsets are read from the wire's data in
 # order and placed at the decoder's point and layer.
-proc trunk_hold_patches {wire} {
+proc trunk_nets_patches {wire} {
   set offsets {}
   set count [$wire length]
   for {set i 0} {$i < $count} {incr i} {
@@ -133,82 +122,4 @@ proc trunk_hold_patches {wire} {
     utl::error FLW 974 "[[$wire getNet] getName]: [llength $offsets] patches in the data, [llength $patches] decoded."
   }
   return $patches
-}
-
-# Special wires with every segment, via and patch of the source wire.
-proc trunk_hold_copy_special {net source_wire} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set shapes 0
-  $path_itr begin $source_wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] vx vy
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $vx $vy NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr shapes
-    }
-  }
-  foreach patch [trunk_hold_patches $source_wire] {
-    odb::dbSBox_create $swire {*}$patch NONE
-    incr shapes
-  }
-  return $shapes
-}
-
-# Hold each named net of block, with its wiring taken from the same net
-# of source_block. Returns the number of nets held.
-proc trunk_hold {block source_block names} {
-  set held 0
-  foreach name $names {
-    set net [$block findNet $name]
-    set source [$source_block findNet $name]
-    if {$net eq "NULL" || $source eq "NULL" || [$source getWire] eq "NULL"} {
-      utl::error FLW 972 "Trunk net $name has no routed wiring to hold."
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    trunk_hold_copy_special $net [$source getWire]
-    # The router reads the guides of every net and stops on those of a
-    # special net (DRT-0218, route-8): a held net needs none.
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    $net setSpecial
-    foreach iterm [$net getITerms] {
-      $iterm setSpecial
-    }
-    incr held
-  }
-  return $held
-}
-
-# Release each named net: special wires off, regular wiring copied back.
-proc trunk_release {block source_block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    set source [$source_block findNet $name]
-    $net destroySWires
-    $net clearSpecial
-    foreach iterm [$net getITerms] {
-      $iterm clearSpecial
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [$source getWire]
-  }
 }
