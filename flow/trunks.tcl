@@ -358,7 +358,17 @@ proc low_boxes {wire} {
   return $boxes
 }
 
-set wiring_margin [expr {round(0.08 * $units)}]
+# The margin round another net's wiring: 0.08 um on M2 and M3; on M4
+# and M5 less than a track's pitch (0.048 um) across the layer's
+# direction, so that no wire of the net routed again fits beside that
+# wiring, and 0.06 um along it, past the end-of-line keep-out (0.048 um).
+# With 0.08 um on M5, trunks-3 laid the same M5 jog again, two tracks
+# beside the via stack of the buffer's input pin.
+set wiring_margin [dict create \
+  M2 [list [expr {round(0.08 * $units)}] [expr {round(0.08 * $units)}]] \
+  M3 [list [expr {round(0.08 * $units)}] [expr {round(0.08 * $units)}]] \
+  M4 [list [expr {round(0.06 * $units)}] [expr {round(0.04 * $units)}]] \
+  M5 [list [expr {round(0.04 * $units)}] [expr {round(0.06 * $units)}]]]
 if {[llength $failing] > 0} {
   foreach name {M2 M3 M4 M5} {
     set windows($name) {}
@@ -380,8 +390,9 @@ if {[llength $failing] > 0} {
       }
     } elseif {[$net getWire] ne "NULL"} {
       dict for {name boxes} [low_boxes [$net getWire]] {
+        lassign [dict get $wiring_margin $name] margin_x margin_y
         foreach box $boxes {
-          lappend windows($name) [grown $box $wiring_margin $wiring_margin]
+          lappend windows($name) [grown $box $margin_x $margin_y]
         }
       }
     }
