@@ -317,7 +317,8 @@ proc layer_report {stages names_file label} {
 }
 set failing [layer_report $stages $names_file first]
 
-# Low-layer boxes of a routed net's wiring (segments, vias and patches).
+# Boxes of a routed net's wiring on M2 to M5 and V5 (segments, vias
+# and patches).
 proc low_boxes {wire} {
   set boxes [dict create]
   set path_itr [odb::dbWirePathItr]
@@ -335,7 +336,7 @@ proc low_boxes {wire} {
         }
         foreach box [$via getBoxes] {
           set layer [[$box getTechLayer] getName]
-          if {$layer in {M2 M3 M4 M5}} {
+          if {$layer in {M2 M3 M4 M5 V5}} {
             dict lappend boxes $layer [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
                                             [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
           }
@@ -358,19 +359,20 @@ proc low_boxes {wire} {
   return $boxes
 }
 
-# The margin round another net's wiring: 0.08 um on M2 and M3; on M4
-# and M5 less than a track's pitch (0.048 um) across the layer's
-# direction, so that no wire of the net routed again fits beside that
-# wiring, and 0.06 um along it, past the end-of-line keep-out (0.048 um).
-# With 0.08 um on M5, trunks-3 laid the same M5 jog again, two tracks
-# beside the via stack of the buffer's input pin.
-set wiring_margin [dict create \
-  M2 [list [expr {round(0.08 * $units)}] [expr {round(0.08 * $units)}]] \
-  M3 [list [expr {round(0.08 * $units)}] [expr {round(0.08 * $units)}]] \
-  M4 [list [expr {round(0.06 * $units)}] [expr {round(0.04 * $units)}]] \
-  M5 [list [expr {round(0.04 * $units)}] [expr {round(0.06 * $units)}]]]
+# The margin round another net's wiring on M2 to M5. With less, across
+# M4 and M5 (0.04-0.06 um), the router read 16,228 markers between that
+# wiring and the blockages after its first pass (trunks-4), so 0.08 um
+# stays, and a wire still fits two tracks beside that wiring, as the M5
+# jog of trunks-3 did. The cut layer V5 therefore closes too: V5 is open
+# only in the M5 windows of the nets routed again and round the other
+# nets' own V5 cuts, grown by 0.04 um, where a new cut (0.024 um) cannot
+# stand 0.034 um from the cut there. Without a V5 cut of its own away
+# from its pins, a net routed again cannot step down from M6 to M5 and
+# below anywhere else.
+set wiring_margin [expr {round(0.08 * $units)}]
+set cut_margin    [expr {round(0.04 * $units)}]
 if {[llength $failing] > 0} {
-  foreach name {M2 M3 M4 M5} {
+  foreach name {M2 M3 M4 M5 V5} {
     set windows($name) {}
   }
   foreach net $trunks pins $pins_of {
@@ -381,6 +383,9 @@ if {[llength $failing] > 0} {
             set w $pin_windows($pin,$name)
             if {[lindex $w 2] > [lindex $w 0] && [lindex $w 3] > [lindex $w 1]} {
               lappend windows($name) $w
+              if {$name eq "M5"} {
+                lappend windows(V5) $w
+              }
             }
           }
         }
@@ -390,9 +395,9 @@ if {[llength $failing] > 0} {
       }
     } elseif {[$net getWire] ne "NULL"} {
       dict for {name boxes} [low_boxes [$net getWire]] {
-        lassign [dict get $wiring_margin $name] margin_x margin_y
+        set margin [expr {$name eq "V5" ? $cut_margin : $wiring_margin}]
         foreach box $boxes {
-          lappend windows($name) [grown $box $margin_x $margin_y]
+          lappend windows($name) [grown $box $margin $margin]
         }
       }
     }
@@ -401,7 +406,7 @@ if {[llength $failing] > 0} {
     odb::dbObstruction_destroy $obstruction
   }
   set obstructions {}
-  foreach name {M2 M3 M4 M5} {
+  foreach name {M2 M3 M4 M5 V5} {
     set layer [$tech findLayer $name]
     set blocks [blockages [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows($name)]
     foreach b $blocks {
