@@ -321,3 +321,22 @@ below with its reason and the run that measured it.
      - The integration notes give the slack of each interface; signoff
        gives the worst of all ports only
      - Figures of signoff-8 in the integration notes, section 3
+   * - C16
+     - The clock trunk nets routed first in a stage of their own, on a
+       copy that holds only them, with M2-M5 blocked outside per-layer
+       windows at their pins, and the misses routed again with the other
+       nets' windows and V5 closed; the route stage copies the wiring in
+       and the ECO keeps it
+     - The global router put whole trunk nets on M4-M5 and the detailed
+       router left the M6-M7 guides for short detours (grt-6, route-4):
+       31 of 115 trunk nets missed in signoff-8
+     - 1 of 115 on the routed and final databases of signoff-9 (a 0.128 um
+       M5 jog), against 31 in signoff-8; 0 of 115 once on a trunk pass
+       from signoff-8's global route (trunks-5)
+   * - C17
+     - The axi_clk delay buffers step south where the spot west lies on
+       a macro
+     - A delay buffer put on a north memory was legalized one row from
+       the next and the two were joined on M2-M3 (route-7)
+     - The fourth delay buffer 10 um south of the third in cts-8; its net
+       passes the layer report in signoff-9

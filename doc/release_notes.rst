@@ -20,39 +20,41 @@ SS, 0.63 V, 100 C with aging derates.
 
 1.0 is not released. The release bars (``signoff run signoff/srde.toml
 --release``) allow nothing open, and one item of the requirement is still
-open: the clock trunks are not yet on M6 and M7 alone (31 of 115 trunk nets carry wire below M6 in the project's layer report). These notes describe the candidate built by run signoff-8,
-which is one ``make signoff`` from a clean checkout of commit
-``738ee8b``.
+open: the clock trunks are on M6 and M7 alone on 114 of 115 trunk nets,
+and one net (``clk_trunk_2_1_net``) carries a jog of 0.128 um on M5 in the
+project's layer report. These notes describe the candidate built by run
+signoff-9, which is one ``make signoff`` from a clean checkout of commit
+``579fc83``.
 
-3 Figures of run signoff-8
+3 Figures of run signoff-9
 ==========================
 
-Run signoff-8 took 2 h 46 min at 14 threads, with ``signoff`` at 15
-cores, and ended SIGNOFF PASS with 28 checks passed.
+Run signoff-9 took 2 h 54 min at 14 threads, with ``signoff`` at 15 cores,
+and ended SIGNOFF PASS with 28 checks passed.
 
 ==================================  ==========================================
-Item                                signoff-8
+Item                                signoff-9
 ==================================  ==========================================
-Setup, 1,176 ps at SS with aging    +22.3 ps (func SS), met at SS, TT and FF
+Setup, 1,176 ps at SS with aging    +22.9 ps (func SS), met at SS, TT and FF
                                     in both modes
-Hold at FF with aging               +11.7 ps in both modes
-``snap_ready`` from the clock pin   +49.4 ps at SS
-Snapshot inputs from the clock pin  setup +38.4 ps at SS, hold +23.6 ps at FF
-Clock slew, insertion, skew         55.5 ps; core_clk 206.0 to 253.6 ps,
-                                    skew 47.5 ps; axi_clk 216.0 to 225.1 ps
+Hold at FF with aging               +10.2 ps in both modes
+``snap_ready`` from the clock pin   +49.3 ps at SS
+Snapshot inputs from the clock pin  setup +39.4 ps at SS, hold +23.4 ps at FF
+Clock slew, insertion, skew         55.0 ps; core_clk 206.4 to 253.7 ps,
+                                    skew 47.4 ps; axi_clk 222.7 to 232.7 ps
                                     (SS, own clock report)
 Static IR drop                      VDD 1.22%, VSS 1.14%; 84.5 mW at TT
 Routing, DRC, LVS                   0 markers, clean, clean
-Die and utilization                 240.408 x 171.720 um, 52.55%
-Cells                               101,945 after synthesis, 110,506 placed
+Die and utilization                 240.408 x 171.720 um, 52.56%
+Cells                               101,945 after synthesis, 110,543 placed
 SLVT share                          0.13%
 Throughput and latency (bench)      2,083 cycles per cell, 3,557 cycles
 Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% and
                                     85% of control mutants caught
 Scan chains, reset                  8 chains shift; no control output
                                     unknown after reset
-Clock trunk layers                  31 of 115 trunk nets with wire below M6
-                                    (miss)
+Clock trunk layers                  1 of 115 trunk nets with wire below M6
+                                    (miss: 0.128 um on M5)
 ==================================  ==========================================
 
 4 Views
@@ -72,13 +74,11 @@ netlist against.
 ============
 
 - Clock trunks on M6 and M7 only. The requirement asks for a clean
-  clock-layer report from the routed database. Three attempts have missed
-  it; ``signoff/pending`` gives the best figure and the causes found (the
-  global router puts some whole trunk nets on M4 and M5 although the
-  clock layer range is set, and the detailed router leaves its M6-M7
-  guides for short detours under the grid's via stacks and near the
-  buffer pins). Run route-6 tried routing the trunk nets first (runs,
-  record signoff-8).
+  clock-layer report from the routed database. Five attempts have missed
+  it; the best, the trunk stage of signoff-9, leaves one net with a jog
+  of 0.128 um on M5 beside a buffer whose input net lands its via stack
+  on the M6 track that the net runs along. ``signoff/pending`` gives the
+  causes found (runs, record signoff-9).
 - The cause of the router's DRT-1231 stops (wires ending on a pin's M2
   shape away from its access points) is not fixed at the main route: the
-  ECO lays those nets again whenever it routes (4,840 nets in eco-5).
+  ECO lays those nets again whenever it routes (4,936 nets in eco-7).

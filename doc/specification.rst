@@ -566,7 +566,7 @@ The clock trees are built by script, without the tree builder. Two
 of the first trunk level, and then a second level of four and 64 taps.
 One root alone drove both halves in the layout of run signoff-7, and the
 halves' inputs saw 68.1 ps at SS over about 230 um of wire; with the twin
-root the worst clock slew is 55.5 ps at SS (run signoff-8). The flops
+root the worst clock slew is 55.0 ps at SS (run signoff-9). The flops
 are split at the median, alternately in x and y, into 64 groups of equal
 size, and each tap is placed at the centroid of its group. Each trunk
 buffer is placed at the centroid of the buffers that it drives. A trunk
@@ -618,9 +618,11 @@ registers around it and no register leaf carries a macro's load.
 
 The ``axi_clk`` tree from ``aclk`` has a root below its pin and one tap with
 its leaves. It is balanced to ``core_clk`` by buffers in front of its root,
-each 10 um from the one it feeds, added one at a time until its mean
+each 10 um west of the one it feeds, or 10 um south where that spot lies
+on a macro or within 2 um of one, added one at a time until its mean
 register arrival at the slow corner is within 15 ps of the ``core_clk``
-mean.
+mean. (A buffer put on a north memory was legalized one row from the one
+it feeds, and the router joined the two on M2 and M3.)
 
 The limits at the slow corner are 350 ps of insertion, 80 ps of skew and a
 60 ps clock transition. The main tree is planned for about 260 ps of
@@ -636,6 +638,21 @@ The clock-layer report reads the routed database and covers all nets that
 drive a clock buffer, from the root to the last buffer level. It fails on
 any wire of such a net outside M6 and M7, apart from pin-access stubs of at
 most 2 um at each cell pin, which it lists with their lengths.
+
+The global router takes the clock layer range only as a preference, and
+the detailed router leaves its guides for short detours, so the trunk
+nets are routed first, in a stage of their own (``flow/trunks.tcl``), on a
+copy of the global-routed design that holds only those nets. M2 to M5 are
+blocked there except in windows at the trunk pins: on M2 and M3 0.3 um
+round the pin; on M4 0.35 um and on M5 0.2 um round its centre, an M5
+window moved to the side of the grid's M5 strap pair where it would touch
+it; at the ``clk`` and ``aclk`` ports only the pin's own M5 column. Windows
+of two pins of one net that meet are cut apart. The layer report judges
+the result; each net that misses is routed again with the other nets'
+windows closed down to their own wiring and the cut layer V5 closed
+except at its own pins, so that it cannot step down from M6 anywhere
+else. The route stage copies the trunk wiring into the full design and
+routes the rest around it, and the ECO keeps it.
 
 In functional operation each chain input and output is gated by
 ``test_mode``, so that no register path reaches a chain port and
@@ -774,20 +791,20 @@ register, beside the register, 15 on each input in run cts-6. Against the
 mean arrival, the result and AXI ports need hold only for their
 register's offset from the mean.
 
-The tree stage of run cts-7 reported the early branch at 227.2 to
-233.4 ps and the main tree at 240.8 to 279.8 ps at SS with placement
-parasitics. The figures of the signoff-8 layout, with extracted
+The tree stage of runs cts-7 and cts-8 reported the early branch at 227.2
+to 233.4 ps and the main tree at 240.8 to 279.8 ps at SS with placement
+parasitics. The figures of the signoff-9 layout, with extracted
 parasitics (the insertion from the own clock report, the ``snap_ready``
 slack from ``signoff`` and the inputs' slack from the port report), are
 listed below.
 
 =====================================  ====================
-Item                                   signoff-8
+Item                                   signoff-9
 =====================================  ====================
-``core_clk`` insertion, SS             206.0 to 253.6 ps
-``snap_ready`` setup from the pin, SS  +49.4 ps
-Snapshot input setup, SS               +38.4 ps
-Snapshot input hold, FF                +23.6 ps
+``core_clk`` insertion, SS             206.4 to 253.7 ps
+``snap_ready`` setup from the pin, SS  +49.3 ps
+Snapshot input setup, SS               +39.4 ps
+Snapshot input hold, FF                +23.4 ps
 =====================================  ====================
 
 14 Size
@@ -807,9 +824,9 @@ Count                                       Cells         Run
 Requirement's estimate                      about 50,000
 Plan before synthesis                       55,000
 Planned size after the first synthesis      100,000
-Synthesis of the current RTL                101,945       syn-5
-Placed, with port and repair buffers        103,980       place-7
-Final layout, with tree and hold buffers    110,506       signoff-8
+Synthesis of the current RTL                101,945       syn-6
+Placed, with port and repair buffers        103,980       place-7, place-8
+Final layout, with tree and hold buffers    110,543       signoff-9
 ==========================================  ============  ===================
 
 The synthesized count of each unit in run syn-2 is listed below next to the

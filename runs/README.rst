@@ -60,11 +60,28 @@ swap-3     ECO          +22.3     0.0         +11.7      n/a       n/a    n/a   
 signoff-8  sign-off     +22.3     0.0         +11.7      0         0      14,685       make signoff in one go, 2 h 46 min; PASS
 route-6    route        n/a       n/a         n/a        n/a       n/a    n/a          probe: trunk nets routed first, 11/115
 route-7    route        n/a       n/a         n/a        n/a       0      n/a          trunks stage on branch trunk-first, 11/115
+route-8    route        n/a       n/a         n/a        n/a       0      n/a          probe: trunks held special; crash at end
+trunks-1   trunks       n/a       n/a         n/a        n/a       60     n/a          narrow windows: 3/115, markers at M5 straps
+trunks-2   trunks       n/a       n/a         n/a        n/a       0      n/a          M5 windows off the straps: 2/115
+trunks-3   trunks       n/a       n/a         n/a        n/a       0      n/a          second pass, 0.08 um margin: same 2/115
+trunks-4   trunks       n/a       n/a         n/a        n/a       16228  n/a          margins under a pitch: stopped
+trunks-5   trunks       n/a       n/a         n/a        n/a       0      n/a          second pass with V5 closed: 0/115
+eco-6      ECO          +21.6     0.0         +12.0      n/a       0      n/a          probe: trunk nets kept, 5,360 nets relaid
+syn-6      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 579fc83, 101,945 cells
+place-8    placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, repeats place-7
+cts-8      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          4th axi_clk delay buffer 10 um south
+grt-8      global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
+trunks-6   trunks       n/a       n/a         n/a        n/a       0      n/a          10 min; trunk layers 1 of 115 after 2 passes
+route-9    route        n/a       n/a         n/a        n/a       0      n/a          27 min; trunk layers 1 of 115 nets
+eco-7      ECO          +22.6     0.0         +12.0      n/a       0      n/a          301 cells, 5,517 nets relaid, 18 min
+swap-4     ECO          +22.9     0.0         +9.8       n/a       n/a    n/a          3 drivers to SLVT, slew misses 0
+signoff-9  sign-off     +22.9     0.0         +10.2      0         0      14,687       make signoff in one go, 2 h 54 min; PASS
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
 inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
 record signoff-2, runs eco-3, swap-1, signoff-4 and signoff-5 the
 record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, syn-5 to
-signoff-8, route-6 and route-7 the record signoff-8. Hold in the signoff-1 row is the worst of both modes at
+signoff-8, route-6 and route-7 the record signoff-8, and runs route-8,
+trunks-1 to trunks-6, eco-6 and syn-6 to signoff-9 the record signoff-9. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -28,6 +28,8 @@ Check                    Bad input                                   Result
                          y 47.900 um
 ``check_pins.py``        the swap-2 abstract, netlist and table      PASS, 366 signal pins agree; VDD and VSS on M8-M9
 ``port_report.tcl``      a SPEF path that does not exist             FAIL, no parasitics at the path
+``clock_layers.py``      with ``--nets``, trunks-2's trunk pass and  FAIL 2 nets (a join of two pins on M2-M3, a 0.128 um
+                         the 115 trunk nets named from the design    jog on M5); PASS on trunks-5's second pass
 =======================  ==========================================  ======================================================
 
 The ``gcd`` run also showed how the router treats the clock layers. Global

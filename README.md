@@ -9,31 +9,29 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: SIGNOFF PASS (run signoff-8) from one `make signoff` on a clean
-checkout of commit `738ee8b`, with one of the project's own checks still
-missing: the clock trunk layers.** The RTL, model and testbench are
-complete and pass. Run signoff-8 built the block from synthesis through
-placement, the scripted clock tree, routing, the ECO, the flavour swap,
-fill, GDS and the hand-off views, and then ran `signoff run --record` and
-the own checks, in one go in 2 h 46 min at 14 threads (15 cores for
-`signoff`). `signoff` ended SIGNOFF PASS with 28 checks passed. Setup and
-hold are met in both modes at SS, TT and FF, with at least 11.7 ps of hold;
-`snap_ready` meets its budget from the clock pin by 49.4 ps; data slew,
-static IR drop, routing, DRC and LVS pass. Of the own checks, the clock
-report (every corner and mode), the outline, the scan chains and the reset
-pass; the clock trunk layers miss on 31 of 115 trunk nets on the routed and
-the final database. Three attempts have missed that report, and
-`signoff/pending` gives the best figure and the causes found; a fourth,
-routing the trunk nets first with the lower layers blocked outside their
-pin windows, left 11 of 115 outside the flow (run route-6) and is not yet
-in the route stage. So release 1.0
-(`signoff run --release`, which allows nothing open) is not yet made; the
-draft release notes are in `doc/release_notes.rst`. The commits after
-`738ee8b` change documents, records, the interface report script
-(`make port-report`) and the comment line of the generated pin table; none
-changes a stage or a check of `make signoff`.
+**Status: SIGNOFF PASS (run signoff-9) from one `make signoff` on a clean
+checkout of commit `579fc83`, with one of the project's own checks still
+missing: the clock trunk layers, on 1 of 115 trunk nets.** The RTL, model
+and testbench are complete and pass. Run signoff-9 built the block from
+synthesis through placement, the scripted clock tree, the trunk stage
+that routes the clock trunk nets first, routing, the ECO, the flavour
+swap, fill, GDS and the hand-off views, and then ran `signoff run
+--record` and the own checks, in one go in 2 h 54 min at 14 threads (15
+cores for `signoff`). `signoff` ended SIGNOFF PASS with 28 checks passed.
+Setup and hold are met in both modes at SS, TT and FF, with at least
+10.2 ps of hold; `snap_ready` meets its budget from the clock pin by
+49.3 ps; data slew, static IR drop, routing, DRC and LVS pass. Of the own
+checks, the clock report (every corner and mode), the outline, the scan
+chains and the reset pass; the clock trunk layers miss on 1 of 115 trunk
+nets on the routed and the final database (a 0.128 um jog on M5 of
+`clk_trunk_2_1_net`), against 31 in signoff-8. Five attempts have missed
+that report, and `signoff/pending` gives the best figure and the causes
+found. So release 1.0 (`signoff run --release`, which allows nothing
+open) is not yet made; the draft release notes are in
+`doc/release_notes.rst`. The commits after `579fc83` change documents and
+run records only; none changes a stage or a check of `make signoff`.
 
-![final srde, swap-3 layout of run signoff-8](runs/images/signoff-8.png)
+![final srde, swap-4 layout of run signoff-9](runs/images/signoff-9.png)
 
 ## Targets and results
 
@@ -42,27 +40,27 @@ measured figure and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +22.3 ps (func SS), extracted parasitics | signoff-8 |
-| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +11.7 ps (func and scan_shift FF) | signoff-8 |
-| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +49.4 ps at SS; inputs setup +38.4 ps at SS, hold +23.6 ps at FF | signoff-8 (`make port-report` for the inputs) |
+| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +22.9 ps (func SS), extracted parasitics | signoff-9 |
+| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +10.2 ps (func and scan_shift FF) | signoff-9 |
+| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +49.3 ps at SS; inputs setup +39.4 ps at SS, hold +23.4 ps at FF | signoff-9 (`make port-report` for the inputs) |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,557 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
 | Jacobi step span | 70 cycles | 64 | bench `workload` (STEP_MAX) |
-| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,945 cells after synthesis, 110,506 in the final layout (the specification, section 14, gives the reasons by unit) | signoff-8 |
-| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.55% | signoff-8 (own final floorplan check passes too) |
-| SLVT share | 28% of cells | 0.13% (147 of 110,506) | signoff-8 (own final floorplan check) |
-| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-8 (`coverage`) |
-| Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-8 (`mutants`) |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 206.0 to 253.6 ps, skew 47.5 ps; axi_clk 216.0 to 225.1 ps, skew 9.1 ps, at SS | signoff-8 (own clock report, every corner and mode) |
-| Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss); 11 of 115 with the trunk nets routed first, outside the flow | signoff-8, route-6 (own layer report) |
-| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 113.4 ps | signoff-8 |
-| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-8 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-8 |
-| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-8 |
-| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-8 (scan flush) |
-| Reset | no control output unknown | every control output known over 206 cycles | signoff-8 (four-state reset check) |
+| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,945 cells after synthesis, 110,543 in the final layout (the specification, section 14, gives the reasons by unit) | signoff-9 |
+| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.56% | signoff-9 (own final floorplan check passes too) |
+| SLVT share | 28% of cells | 0.13% (146 of 110,543) | signoff-9 (own final floorplan check) |
+| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-9 (`coverage`) |
+| Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-9 (`mutants`) |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 206.4 to 253.7 ps, skew 47.4 ps; axi_clk 222.7 to 232.7 ps, skew 10.0 ps, at SS | signoff-9 (own clock report, every corner and mode) |
+| Clock slew | 60 ps | 55.0 ps worst at SS, 45.8 ps at FF, 0 pins over in either mode | signoff-9 (own clock report) |
+| Clock trunk on M6 and M7 | only stubs below | 1 of 115 trunk nets with wire below M6 on the routed and final databases (miss: a 0.128 um M5 jog), against 31 in signoff-8 | signoff-9 (own layer report) |
+| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.0 ps | signoff-9 |
+| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-9 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-9 |
+| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-9 |
+| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-9 (scan flush) |
+| Reset | no control output unknown | every control output known over 206 cycles | signoff-9 (four-state reset check) |
 
 ## RTL freeze
 
@@ -84,7 +82,7 @@ freeze is kept (specification, section 10).
 | `model/` | bit-exact Python model and its tests |
 | `tb/`, `tests/` | self-checking testbench, vector generator and its vectors (`tests/cases/`, generated by `tests/gen_cases.py`) |
 | `constraints/` | SDC by mode (`func`, `scan_shift`) |
-| `flow/` | ORFS synthesis settings and the Tcl stages: floorplan, grid, scan, placement, clock tree, global and detailed route, extraction, ECO, fill, views |
+| `flow/` | ORFS synthesis settings and the Tcl stages: floorplan, grid, scan, placement, clock tree, global route, the clock trunk nets routed first, detailed route, extraction, ECO, fill, views |
 | `scripts/` | grade set-up from the installed kit, the own checks, GDS streaming and hand-off views, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review |
@@ -103,19 +101,20 @@ command. Only its SIGNOFF PASS counts as signed off.
     make place            # floorplan, grid, scan, placement with timing repair (about 36 min)
     make gpl              # the same through global placement only, as CI runs it
     make cts              # scripted clock tree with the early branch, chain port gates, repair (about 9 min)
-    make grt route        # global route with repair, detailed route (about 15 and 37 min)
+    make grt route        # global route with repair, the trunk stage, detailed route (about 10, 10 and 27 min)
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 35 min)
     make final ECO=0      # the same from the routed database, without the ECO
-    make signoff          # every stage from a clean checkout, then signoff and the own checks (2 h 46 min in signoff-8)
+    make signoff          # every stage from a clean checkout, then signoff and the own checks (2 h 54 min in signoff-9)
     make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
     make ci               # what CI runs
 
 The flow runs at 14 threads and `signoff` at 15 cores (`NUM_CORES` and
 `SIGNOFF_CORES` in the Makefile), since routing repeats exactly only at a
-fixed thread count. The times above are those of run signoff-8 at 14
-threads on this machine's 15 cores: synthesis 381 s, placement 1,876 s,
-clock tree 375 s, global route 592 s, detailed route 1,577 s, ECO 1,256 s,
-views about 11 min, `signoff` 31 min and the own checks about 17 min.
+fixed thread count. The times above are those of run signoff-9 at 14
+threads on this machine's 15 cores: synthesis 360 s, placement 1,876 s,
+clock tree 359 s, global route 611 s, trunk stage 583 s, detailed route
+1,631 s, ECO 1,058 s, views about 13 min, `signoff` about 33 min and the
+own checks 13 min.
 
 Each stage saves its database in `build/srde/stages` and reruns only when
 the content of its script, its input database or the constraints change.
@@ -124,9 +123,9 @@ project's own checks, which cover what the command does not measure:
 
 | Check | Target | Script |
 |---|---|---|
-| Clock slew | 60 ps | 55.5 ps worst at SS, 45.1 ps at FF, 0 pins over in either mode | signoff-8 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 31 of 115 trunk nets with wire below M6 on the routed and final databases (miss); 11 of 115 with the trunk nets routed first, outside the flow | signoff-8, route-6 (own layer report) |
-| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.55% | signoff-8 (own final floorplan check passes too) |
+| Clock slew at every clock pin, insertion, skew, both clocks, each corner and mode | 60 ps, 350 ps, 80 ps | `scripts/clock_report.tcl` (`make clock-report`) |
+| Clock trunk on M6 and M7, root to the last buffer level, with pin-access stubs listed, on the routed and the final database | only stubs below | `scripts/clock_layers.py` (`make clock-layers-routed clock-layers`) |
+| Outline, utilization, SLVT share, pin sides, order and tracks, chains | 1.4:1, 52%, 28% | `scripts/check_floorplan.py --final` (`make check-final`) |
 | Scan shift through every chain on the final netlist | each chain passes | `scripts/scan_flush.py` (`make scan-flush`) |
 | No control output unknown after reset, four-state | none | `scripts/reset_x_check.sh` (`make reset-x`) |
 | Abstract pins against the netlist's ports and the integration notes' pin table (inside `make views`) | all agree | `scripts/check_pins.py` |
