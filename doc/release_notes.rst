@@ -78,7 +78,9 @@ netlist against.
   it; the best, the trunk stage of signoff-9, leaves one net with a jog
   of 0.128 um on M5 beside a buffer whose input net lands its via stack
   on the M6 track that the net runs along. ``signoff/pending`` gives the
-  causes found (runs, record signoff-9).
+  causes found (runs, record signoff-9). A probe that blocks that jog in
+  the trunk stage's second pass cleared it on the trunk pass (trunks-7);
+  it has not yet run through a full ``make signoff``.
 - The cause of the router's DRT-1231 stops (wires ending on a pin's M2
   shape away from its access points) is not fixed at the main route: the
   ECO lays those nets again whenever it routes (4,936 nets in eco-7).

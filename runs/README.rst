@@ -76,6 +76,7 @@ route-9    route        n/a       n/a         n/a        n/a       0      n/a   
 eco-7      ECO          +22.6     0.0         +12.0      n/a       0      n/a          301 cells, 5,517 nets relaid, 18 min
 swap-4     ECO          +22.9     0.0         +9.8       n/a       n/a    n/a          3 drivers to SLVT, slew misses 0
 signoff-9  sign-off     +22.9     0.0         +10.2      0         0      14,687       make signoff in one go, 2 h 54 min; PASS
+trunks-7   trunks       n/a       n/a         n/a        n/a       0      n/a          probe: the jog blocked in pass 2, 0/115
 =========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -83,5 +84,5 @@ inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
 record signoff-2, runs eco-3, swap-1, signoff-4 and signoff-5 the
 record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, syn-5 to
 signoff-8, route-6 and route-7 the record signoff-8, and runs route-8,
-trunks-1 to trunks-6, eco-6 and syn-6 to signoff-9 the record signoff-9. Hold in the signoff-1 row is the worst of both modes at
+trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -1,5 +1,5 @@
 =================================================================
-Runs route-8, trunks-1 to trunks-5, eco-6, and syn-6 to signoff-9
+Runs route-8, trunks-1 to trunks-7, eco-6, and syn-6 to signoff-9
 =================================================================
 
 This record covers the probes that turned the trunk-first route of
@@ -327,3 +327,18 @@ at the memory through ``clk_memory_8`` (abridged)::
 
 Hold is 1.5 ps lower than in signoff-8 and keeps the 5 ps that the
 integration notes promise a top.
+
+trunks-7: the jog itself blocked (probe after signoff-9)
+========================================================
+
+A probe of one more rule for the second pass, after signoff-9 and outside
+the flow: before a failing net's wiring is taken off, its own M5 wiring
+that lies outside its own M5 pin windows (the jog) is blocked on M5 for
+the second pass, grown by 0.02 um, which keeps 0.036 um from the other
+net's via stack beside it. Run with a test harness from signoff-9's own
+trunk pass (the first ``detailed_route`` replaced by reading that pass's
+wiring) at fourteen threads: three M5 blockages at x 39.676 to 39.740 um;
+the second route read 11 markers, then 3, then 0, and the layer report
+read **0 of 115**. The rule is on the local branch ``trunk-jog``
+(``flow/trunks.tcl``, about 20 lines); it has not run through the route,
+the ECO or sign-off, so the main line keeps the stage that signoff-9 ran.

@@ -26,7 +26,9 @@ chains and the reset pass; the clock trunk layers miss on 1 of 115 trunk
 nets on the routed and the final database (a 0.128 um jog on M5 of
 `clk_trunk_2_1_net`), against 31 in signoff-8. Five attempts have missed
 that report, and `signoff/pending` gives the best figure and the causes
-found. So release 1.0 (`signoff run --release`, which allows nothing
+found; a probe after the run (trunks-7, local branch `trunk-jog`) cleared
+the last miss on the trunk pass, but has not yet run through a full
+`make signoff`. So release 1.0 (`signoff run --release`, which allows nothing
 open) is not yet made; the draft release notes are in
 `doc/release_notes.rst`. The commits after `579fc83` change documents and
 run records only; none changes a stage or a check of `make signoff`.
