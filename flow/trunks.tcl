@@ -371,6 +371,7 @@ proc low_boxes {wire} {
 # below anywhere else.
 set wiring_margin [expr {round(0.08 * $units)}]
 set cut_margin    [expr {round(0.04 * $units)}]
+set jog_blocks {}
 if {[llength $failing] > 0} {
   foreach name {M2 M3 M4 M5 V5} {
     set windows($name) {}
@@ -391,6 +392,20 @@ if {[llength $failing] > 0} {
         }
       }
       if {[$net getWire] ne "NULL"} {
+        # Probe: the net's own M5 wiring outside its own M5 windows (its
+        # jogs) is blocked for the second pass, grown by 0.02 um.
+        set own {}
+        foreach pin $pins {
+          if {[info exists pin_windows($pin,M5)]} { lappend own $pin_windows($pin,M5) }
+        }
+        dict for {name boxes} [low_boxes [$net getWire]] {
+          if {$name ne "M5"} continue
+          foreach box $boxes {
+            set inside 0
+            foreach w $own { if {[overlap $box $w]} { set inside 1 } }
+            if {!$inside} { lappend jog_blocks [grown $box 20 20] }
+          }
+        }
         odb::dbWire_destroy [$net getWire]
       }
     } elseif {[$net getWire] ne "NULL"} {
@@ -413,6 +428,10 @@ if {[llength $failing] > 0} {
       lappend obstructions [odb::dbObstruction_create $block $layer {*}$b]
     }
     puts "trunks: second pass, $name, [llength $windows($name)] windows, [llength $blocks] blockages"
+  }
+  foreach b $jog_blocks {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M5] {*}$b]
+    puts "trunks: probe, M5 jog blocked at $b"
   }
   detailed_route -droute_end_iter 30 -output_drc build/srde/reports/5_2_trunks_drc.rpt -verbose 1
   puts "trunks: [marker_count build/srde/reports/5_2_trunks_drc.rpt] markers after the second pass"
