@@ -363,14 +363,18 @@ proc low_boxes {wire} {
 # M4 and M5 (0.04-0.06 um), the router read 16,228 markers between that
 # wiring and the blockages after its first pass (trunks-4), so 0.08 um
 # stays, and a wire still fits two tracks beside that wiring, as the M5
-# jog of trunks-3 did. The cut layer V5 therefore closes too: V5 is open
-# only in the M5 windows of the nets routed again and round the other
-# nets' own V5 cuts, grown by 0.04 um, where a new cut (0.024 um) cannot
-# stand 0.034 um from the cut there. Without a V5 cut of its own away
-# from its pins, a net routed again cannot step down from M6 to M5 and
-# below anywhere else.
+# jog of trunks-3 did. The cut layer V5 closes too: V5 is open only in
+# the M5 windows of the nets routed again and round the other nets' own
+# V5 cuts, grown by 0.04 um, where a new cut (0.024 um) cannot stand
+# 0.034 um from the cut there. The detailed router does not keep its own
+# cuts out of a cut-layer blockage, though: on signoff-9's trunk pass it
+# laid the same M5 jog again with both V5 cuts inside the V5 blockage.
+# What stopped the jog (probe trunks-7) is the M5 blockage over the
+# failing net's own M5 wiring outside its own M5 windows, grown by
+# 0.02 um, set below before that wiring is destroyed.
 set wiring_margin [expr {round(0.08 * $units)}]
 set cut_margin    [expr {round(0.04 * $units)}]
+set jog_blocks {}
 if {[llength $failing] > 0} {
   foreach name {M2 M3 M4 M5 V5} {
     set windows($name) {}
@@ -391,6 +395,20 @@ if {[llength $failing] > 0} {
         }
       }
       if {[$net getWire] ne "NULL"} {
+        # The net's own M5 wiring outside its own M5 windows (its jogs)
+        # is blocked for the second pass, grown by 0.02 um (trunks-7).
+        set own {}
+        foreach pin $pins {
+          if {[info exists pin_windows($pin,M5)]} { lappend own $pin_windows($pin,M5) }
+        }
+        dict for {name boxes} [low_boxes [$net getWire]] {
+          if {$name ne "M5"} continue
+          foreach box $boxes {
+            set inside 0
+            foreach w $own { if {[overlap $box $w]} { set inside 1 } }
+            if {!$inside} { lappend jog_blocks [grown $box 20 20] }
+          }
+        }
         odb::dbWire_destroy [$net getWire]
       }
     } elseif {[$net getWire] ne "NULL"} {
@@ -413,6 +431,10 @@ if {[llength $failing] > 0} {
       lappend obstructions [odb::dbObstruction_create $block $layer {*}$b]
     }
     puts "trunks: second pass, $name, [llength $windows($name)] windows, [llength $blocks] blockages"
+  }
+  foreach b $jog_blocks {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M5] {*}$b]
+    puts "trunks: second pass, M5 jog blocked at $b"
   }
   detailed_route -droute_end_iter 30 -output_drc build/srde/reports/5_2_trunks_drc.rpt -verbose 1
   puts "trunks: [marker_count build/srde/reports/5_2_trunks_drc.rpt] markers after the second pass"
