@@ -111,8 +111,29 @@ cts: place
 grt: cts
 	$(call stage,grt,$(STAGES)/4_cts.odb,$(STAGES)/5_1_grt.odb)
 
+# The trunk stage's first session (flow/trunks.tcl) routes the trunk
+# nets once; a further route (the misses again, or a mend) runs in a
+# fresh session each (flow/trunks_again.tcl), since the router does not
+# read blockages set after its first call in a session. At most two
+# further sessions follow: the second route, then a mend.
+TRUNK_INPUTS = flow/trunks.tcl flow/trunks_again.tcl flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb $(STAGE_COMMON)
+
 route: grt
-	$(call stage,trunks,flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb,$(STAGES)/5_2_trunks.odb)
+	@if $(call fresh,trunks,$(TRUNK_INPUTS),$(STAGES)/5_2_trunks.odb); then \
+	    echo "trunks: inputs unchanged, keeping $(STAGES)/5_2_trunks.odb"; \
+	else \
+	    rm -f $(STAMPS)/trunks $(STAGES)/5_2_trunks.odb $(STAGES)/5_2_trunks_next.odb $(WORK)/reports/5_2_trunks_state.txt; \
+	    mkdir -p $(STAGES) $(WORK)/logs; \
+	    start=$$(date +%s); \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(WORK)/logs/trunks.log flow/trunks.tcl; \
+	    for session in 2 3; do \
+	        test -e $(STAGES)/5_2_trunks.odb && break; \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(WORK)/logs/trunks_$$session.log flow/trunks_again.tcl; \
+	    done; \
+	    test -e $(STAGES)/5_2_trunks.odb || { echo "trunks: the trunk stage wrote no $(STAGES)/5_2_trunks.odb" >&2; exit 1; }; \
+	    echo "trunks: $$(( $$(date +%s) - start )) s"; \
+	    $(call stamp,trunks,$(TRUNK_INPUTS)); \
+	fi
 	$(call stage,route,flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb $(STAGES)/5_2_trunks.odb,$(STAGES)/5_2_route.odb)
 
 # The ECO reads parasitics extracted from the routed database in a session

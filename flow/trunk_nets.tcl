@@ -123,3 +123,51 @@ proc trunk_nets_patches {wire} {
   }
   return $patches
 }
+
+# ── Trunk stage: markers, layer report and hand-over ─────────────────
+
+# Sourced by flow/trunks.tcl and flow/trunks_again.tcl, the sessions of
+# the trunk stage.
+
+proc marker_count {path} {
+  set report [open $path]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# The layer report (scripts/clock_layers.py) on the trunk nets named in
+# names_file, judged on a copy of the database written for it. Returns
+# the nets that miss.
+proc layer_report {stages names_file label} {
+  write_db $stages/5_2_trunks_$label.odb
+  catch {exec openroad -exit -no_init -python scripts/clock_layers.py --nets $names_file \
+             $stages/5_2_trunks_$label.odb 2>@1} text
+  file delete $stages/5_2_trunks_$label.odb
+  if {![regexp -line {^clock_layers: (PASS|FAIL \d+ nets)$} $text]} {
+    puts $text
+    puts "trunks: FAIL, the layer report on the $label pass gave no verdict"
+    exit 1
+  }
+  set failing [lsort -unique [lmap {whole name} [regexp -all -line -inline {^FAIL  (\S+): } $text] {set name}]]
+  puts "trunks: layer report on the $label pass, [llength $failing] trunk nets miss: [join $failing {, }]"
+  return $failing
+}
+
+# Ends a session of the trunk stage. With no route left ("none") the
+# stage's output 5_2_trunks.odb is written; otherwise the database goes
+# to 5_2_trunks_next.odb and the next route's name to the state file,
+# for flow/trunks_again.tcl in a fresh session.
+proc trunk_nets_hand_over {stages next} {
+  set state build/srde/reports/5_2_trunks_state.txt
+  if {$next eq "none"} {
+    file delete $stages/5_2_trunks_next.odb $state
+    write_db $stages/5_2_trunks.odb
+  } else {
+    write_db $stages/5_2_trunks_next.odb
+    set out [open $state w]
+    puts $out $next
+    close $out
+  }
+  puts "trunks: next route: $next"
+}

@@ -26,6 +26,12 @@ source flow/trunk_nets.tcl
 # The trunk nets are found before any net is removed, since a trunk net
 # is known by the net that its buffer drives.
 set names [trunk_nets_find $block]
+
+# Every obstruction in the copy is this stage's own, since a mending
+# route in a later session lifts them all.
+if {[llength [$block getObstructions]] > 0} {
+  utl::error FLW 981 "The global-routed design holds [llength [$block getObstructions]] obstructions; the trunk stage takes every obstruction for its own."
+}
 set trunks [lmap name $names {$block findNet $name}]
 set others {}
 foreach net [$block getNets] {
@@ -281,12 +287,6 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 file mkdir build/srde/reports
 detailed_route -droute_end_iter 30 -output_drc build/srde/reports/5_2_trunks_drc.rpt -verbose 1
 
-proc marker_count {path} {
-  set report [open $path]
-  set count [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  return $count
-}
 puts "trunks: [marker_count build/srde/reports/5_2_trunks_drc.rpt] markers after the windowed route"
 
 # ── Second pass ──────────────────────────────────────────────────────
@@ -301,20 +301,6 @@ set names_file build/srde/reports/5_2_trunks_nets.txt
 set out [open $names_file w]
 puts $out [join $names "\n"]
 close $out
-proc layer_report {stages names_file label} {
-  write_db $stages/5_2_trunks_$label.odb
-  catch {exec openroad -exit -no_init -python scripts/clock_layers.py --nets $names_file \
-             $stages/5_2_trunks_$label.odb 2>@1} text
-  file delete $stages/5_2_trunks_$label.odb
-  if {![regexp -line {^clock_layers: (PASS|FAIL \d+ nets)$} $text]} {
-    puts $text
-    puts "trunks: FAIL, the layer report on the $label pass gave no verdict"
-    exit 1
-  }
-  set failing [lsort -unique [lmap {whole name} [regexp -all -line -inline {^FAIL  (\S+): } $text] {set name}]]
-  puts "trunks: layer report on the $label pass, [llength $failing] trunk nets miss: [join $failing {, }]"
-  return $failing
-}
 set failing [layer_report $stages $names_file first]
 
 # Boxes of a routed net's wiring on M2 to M5 and V5 (segments, vias
@@ -366,12 +352,16 @@ proc low_boxes {wire} {
 # jog of trunks-3 did. The cut layer V5 closes too: V5 is open only in
 # the M5 windows of the nets routed again and round the other nets' own
 # V5 cuts, grown by 0.04 um, where a new cut (0.024 um) cannot stand
-# 0.034 um from the cut there. The detailed router does not keep its own
-# cuts out of a cut-layer blockage, though: on signoff-9's trunk pass it
-# laid the same M5 jog again with both V5 cuts inside the V5 blockage.
-# What stopped the jog (probe trunks-7) is the M5 blockage over the
-# failing net's own M5 wiring outside its own M5 windows, grown by
-# 0.02 um, set below before that wiring is destroyed.
+# 0.034 um from the cut there. The failing net's own M5 wiring outside
+# its own M5 windows (its jog) is blocked as well, grown by 0.02 um.
+# Until trunks-8 the second route ran in this session, and the router,
+# which keeps its copy of the design from the first call, read none of
+# these blockages: the same M5 jog came back in trunks-3, trunks-6 and
+# trunks-8. The probes that read the first pass's wiring into a session
+# whose first route was the second (trunks-4, trunks-5, trunks-7) saw
+# them: 16,228 markers with margins under a track's pitch, and 0 of 115
+# with V5 closed and with the jog blocked. The second route now runs in
+# a fresh session (flow/trunks_again.tcl).
 set wiring_margin [expr {round(0.08 * $units)}]
 set cut_margin    [expr {round(0.04 * $units)}]
 set jog_blocks {}
@@ -436,22 +426,28 @@ if {[llength $failing] > 0} {
     lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M5] {*}$b]
     puts "trunks: second pass, M5 jog blocked at $b"
   }
-  detailed_route -droute_end_iter 30 -output_drc build/srde/reports/5_2_trunks_drc.rpt -verbose 1
-  puts "trunks: [marker_count build/srde/reports/5_2_trunks_drc.rpt] markers after the second pass"
-  layer_report $stages $names_file second
 }
 
-# ── Markers ──────────────────────────────────────────────────────────
+# ── Hand-over to a fresh session ─────────────────────────────────────
 
-# Markers left inside the windows would stay in the layout, since the
-# route stage keeps these wires. Where any are left, the blockages
-# are lifted and the router mends them, on any layer; the layer report
-# then lists what that took below M6.
-if {[marker_count build/srde/reports/5_2_trunks_drc.rpt] > 0} {
+# The router keeps its own copy of the design between two detailed_route
+# calls of one session and does not read the blockages again: a second
+# call here laid clk_trunk_2_1_net's M5 jog again inside the blockages
+# set over it (trunks-6 and trunks-8), while the same
+# blockages read by a fresh session cleared it (trunks-7). So each
+# further route of this stage runs in a session of its own
+# (flow/trunks_again.tcl, run by the Makefile), on the database written
+# here with its blockages, and the state file says which route is next:
+# "second" for the nets that missed, "mend" where markers are left with
+# no net missing (the blockages are then lifted first), or "none".
+if {[llength $failing] > 0} {
+  set next second
+} elseif {[marker_count build/srde/reports/5_2_trunks_drc.rpt] > 0} {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  detailed_route -droute_end_iter 30 -output_drc build/srde/reports/5_2_trunks_drc_mended.rpt -verbose 1
-  puts "trunks: [marker_count build/srde/reports/5_2_trunks_drc_mended.rpt] markers after mending without blockages"
+  set next mend
+} else {
+  set next none
 }
-write_db $stages/5_2_trunks.odb
+trunk_nets_hand_over $stages $next
