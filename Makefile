@@ -262,13 +262,15 @@ script-test:
 
 # The whole sign-off on the final layout, then the project's own checks.
 # Every check runs even when one before it fails, and the target fails
-# if any did.
+# if any did. A release run applies the release bars as well, which allow
+# nothing open: make signoff SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x
 
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)/own
 	@failed=0; \
-	result=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/srde || result=$$?; \
+	result=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde || result=$$?; \
 	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
 	for check in $(OWN_CHECKS); do \
 	    result=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1 || result=$$?; \
