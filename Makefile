@@ -262,8 +262,7 @@ script-test:
 
 # The whole sign-off on the final layout, then the project's own checks.
 # Every check runs even when one before it fails, and the target fails
-# if any did. A release run applies the release bars as well, which allow
-# nothing open: make signoff SIGNOFF_FLAGS="--record --release".
+# if any did. SIGNOFF_FLAGS go to signoff run (default --record).
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x
 
@@ -279,6 +278,15 @@ signoff: final
 	done; \
 	echo "signoff: $$failed failed"; \
 	test "$$failed" = 0
+
+# The release bars, which allow nothing open, on the layout that make
+# signoff built and recorded. signoff compares a release run's figures
+# with runs/signoff.csv, so it takes no --record and --release in one run
+# (signoff-11 stopped on that with SIGNOFF ERROR): commit the record
+# first, then run this.
+.PHONY: release
+release:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release
 
 # ── Continuous integration ────────────────────────────────────────────
 
