@@ -340,3 +340,12 @@ below with its reason and the run that measured it.
        the next and the two were joined on M2-M3 (route-7)
      - The fourth delay buffer 10 um south of the third in cts-8; its net
        passes the layer report in signoff-9
+   * - C18
+     - The trunk stage's second route (the misses again) and its mend each
+       run in a fresh session, and a miss's own M5 jog is blocked as well
+     - The router keeps its copy of the design from its first call in a
+       session and did not read the blockages set for the second route:
+       trunks-8 laid signoff-9's M5 jog again inside the blockages over
+       it
+     - 0 of 115 on the trunk pass in trunks-9 (11, 4, 3, 3, 0 markers);
+       0 of 115 on the routed and final databases of signoff-11

@@ -1,6 +1,6 @@
-=====================================
-Horsham-SRDE release notes, 1.0 draft
-=====================================
+===============================
+Horsham-SRDE release notes, 1.0
+===============================
 
 1 What the block is
 ===================
@@ -18,43 +18,51 @@ SS, 0.63 V, 100 C with aging derates.
 2 Status of 1.0
 ===============
 
-1.0 is not released. The release bars (``signoff run signoff/srde.toml
---release``) allow nothing open, and one item of the requirement is still
-open: the clock trunks are on M6 and M7 alone on 114 of 115 trunk nets,
-and one net (``clk_trunk_2_1_net``) carries a jog of 0.128 um on M5 in the
-project's layer report. These notes describe the candidate built by run
-signoff-9, which is one ``make signoff`` from a clean checkout of commit
-``579fc83``.
+1.0 is the layout of run signoff-11, built by one ``make signoff`` from a
+clean checkout of commit ``0baf9e0``. ``signoff run signoff/srde.toml
+--record`` on it ended SIGNOFF PASS with 28 checks passed, the project's
+own checks passed on the same layout, the clock-layer report on the
+routed and the final database among them (0 of 115 trunk nets with wire
+below M6), and ``signoff/pending`` holds nothing open. The release bars
+(``make release``, ``signoff run signoff/srde.toml --release``) passed
+on the same build: SIGNOFF PASS with 29 checks passed, the record check
+among them, which found the run's 18 main figures within 2% of
+signoff-11's record (run release-1).
+``make signoff`` itself ran its ``signoff`` step with ``--record`` and
+``--release`` together, which ``signoff`` refuses; the record run was
+started by hand on the same build (runs, record signoff-11).
 
-3 Figures of run signoff-9
-==========================
+3 Figures of run signoff-11
+===========================
 
-Run signoff-9 took 2 h 54 min at 14 threads, with ``signoff`` at 15 cores,
-and ended SIGNOFF PASS with 28 checks passed.
+Run signoff-11 took 2 h 50 min for ``make signoff`` at 14 threads, and 35 min for
+``signoff run --record`` at 15 cores.
 
 ==================================  ==========================================
-Item                                signoff-9
+Item                                signoff-11
 ==================================  ==========================================
-Setup, 1,176 ps at SS with aging    +22.9 ps (func SS), met at SS, TT and FF
+Setup, 1,176 ps at SS with aging    +21.1 ps (func SS), met at SS, TT and FF
                                     in both modes
-Hold at FF with aging               +10.2 ps in both modes
-``snap_ready`` from the clock pin   +49.3 ps at SS
-Snapshot inputs from the clock pin  setup +39.4 ps at SS, hold +23.4 ps at FF
-Clock slew, insertion, skew         55.0 ps; core_clk 206.4 to 253.7 ps,
-                                    skew 47.4 ps; axi_clk 222.7 to 232.7 ps
+Hold at FF with aging               +12.0 ps in both modes
+``snap_ready`` from the clock pin   +49.1 ps at SS
+Snapshot inputs from the clock pin  setup +38.9 ps at SS, hold +23.4 ps
+                                    at FF
+Clock slew, insertion, skew         55.0 ps; core_clk 206.4 to 253.8 ps,
+                                    skew 47.4 ps; axi_clk 223.1 to 233.0 ps
                                     (SS, own clock report)
 Static IR drop                      VDD 1.22%, VSS 1.14%; 84.5 mW at TT
 Routing, DRC, LVS                   0 markers, clean, clean
 Die and utilization                 240.408 x 171.720 um, 52.56%
-Cells                               101,945 after synthesis, 110,543 placed
-SLVT share                          0.13%
+Cells                               101,945 after synthesis, 110,537 placed
+SLVT share                          0.13% (149 cells)
 Throughput and latency (bench)      2,083 cycles per cell, 3,557 cycles
-Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% and
-                                    85% of control mutants caught
+Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% of
+                                    all mutants and 85% of control mutants
+                                    caught
 Scan chains, reset                  8 chains shift; no control output
                                     unknown after reset
-Clock trunk layers                  1 of 115 trunk nets with wire below M6
-                                    (miss: 0.128 um on M5)
+Clock trunk layers                  0 of 115 trunk nets with wire below M6,
+                                    on the routed and the final database
 ==================================  ==========================================
 
 4 Views
@@ -64,23 +72,24 @@ Clock trunk layers                  1 of 115 trunk nets with wire below M6
 ``build/srde/views``; none of them is committed. They are the routed
 database, the GDS, the LEF abstract with the pins in the order of the
 integration notes and the supply pins on M8 and M9, Liberty at the slow,
-fast and typical corners, the netlist without fill, taps or decaps, the
-extracted SPEF, and the SDC of each mode at each corner written out to read
-alone. Horsham-SRDE integration, section 1, describes each, and its section
-2 gives the pin table that the view script checks the abstract and the
-netlist against.
+fast and typical corners, each written in a session of its own, the
+netlist without fill, taps or decaps, the extracted SPEF, and the SDC of
+each mode at each corner written out to read alone. Horsham-SRDE
+integration, section 1, describes each, and its section 2 gives the pin
+table that the view script checks the abstract and the netlist against.
 
-5 Open items
-============
+5 Limits of this release
+========================
 
-- Clock trunks on M6 and M7 only. The requirement asks for a clean
-  clock-layer report from the routed database. Five attempts have missed
-  it; the best, the trunk stage of signoff-9, leaves one net with a jog
-  of 0.128 um on M5 beside a buffer whose input net lands its via stack
-  on the M6 track that the net runs along. ``signoff/pending`` gives the
-  causes found (runs, record signoff-9). A probe that blocks that jog in
-  the trunk stage's second pass cleared it on the trunk pass (trunks-7);
-  it has not yet run through a full ``make signoff``.
-- The cause of the router's DRT-1231 stops (wires ending on a pin's M2
-  shape away from its access points) is not fixed at the main route: the
-  ECO lays those nets again whenever it routes (4,936 nets in eco-7).
+- SPEF is written once. The kit's extraction rules hold a single corner,
+  so the one file serves the slow, fast and typical timing views alike.
+- The GDS holds the fakeram macros as cells without drawn content, since
+  the kit provides none.
+- The cause of the router's DRT-1231 stops in the ECO (wires that the main
+  detailed route ends on a pin's M2 shape away from its access points)
+  is not fixed at the main route. The ECO lays those nets again whenever
+  it routes (4,899 nets in eco-8, 5,471 in all), which is most of its 23
+  minutes; the layout is clean after it.
+- The requirement's estimate of about 50,000 cells stands against
+  110,537 in the layout; the specification, section 14, gives the reasons
+  by unit.

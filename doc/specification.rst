@@ -566,7 +566,7 @@ The clock trees are built by script, without the tree builder. Two
 of the first trunk level, and then a second level of four and 64 taps.
 One root alone drove both halves in the layout of run signoff-7, and the
 halves' inputs saw 68.1 ps at SS over about 230 um of wire; with the twin
-root the worst clock slew is 55.0 ps at SS (run signoff-9). The flops
+root the worst clock slew is 55.0 ps at SS (run signoff-11). The flops
 are split at the median, alternately in x and y, into 64 groups of equal
 size, and each tap is placed at the centroid of its group. Each trunk
 buffer is placed at the centroid of the buffers that it drives. A trunk
@@ -649,10 +649,14 @@ window moved to the side of the grid's M5 strap pair where it would touch
 it; at the ``clk`` and ``aclk`` ports only the pin's own M5 column. Windows
 of two pins of one net that meet are cut apart. The layer report judges
 the result; each net that misses is routed again with the other nets'
-windows closed down to their own wiring and the cut layer V5 closed
-except at its own pins, so that it cannot step down from M6 anywhere
-else. The route stage copies the trunk wiring into the full design and
-routes the rest around it, and the ECO keeps it.
+windows closed down to their own wiring, the cut layer V5 closed
+except at its own pins and its own M5 jogs blocked, so that it cannot
+step down from M6 anywhere else. That second route, and a mend without
+blockages where markers are left, each run in a fresh session
+(``flow/trunks_again.tcl``), since the router does not read blockages
+set after its first call in a session. The route stage copies the trunk
+wiring into the full design and routes the rest around it, and the ECO
+keeps it.
 
 In functional operation each chain input and output is gated by
 ``test_mode``, so that no register path reaches a chain port and
@@ -791,19 +795,19 @@ register, beside the register, 15 on each input in run cts-6. Against the
 mean arrival, the result and AXI ports need hold only for their
 register's offset from the mean.
 
-The tree stage of runs cts-7 and cts-8 reported the early branch at 227.2
+The tree stage of runs cts-7 to cts-10 reported the early branch at 227.2
 to 233.4 ps and the main tree at 240.8 to 279.8 ps at SS with placement
-parasitics. The figures of the signoff-9 layout, with extracted
+parasitics. The figures of the signoff-11 layout, with extracted
 parasitics (the insertion from the own clock report, the ``snap_ready``
 slack from ``signoff`` and the inputs' slack from the port report), are
 listed below.
 
 =====================================  ====================
-Item                                   signoff-9
+Item                                   signoff-11
 =====================================  ====================
-``core_clk`` insertion, SS             206.4 to 253.7 ps
-``snap_ready`` setup from the pin, SS  +49.3 ps
-Snapshot input setup, SS               +39.4 ps
+``core_clk`` insertion, SS             206.4 to 253.8 ps
+``snap_ready`` setup from the pin, SS  +49.1 ps
+Snapshot input setup, SS               +38.9 ps
 Snapshot input hold, FF                +23.4 ps
 =====================================  ====================
 
@@ -824,9 +828,9 @@ Count                                       Cells         Run
 Requirement's estimate                      about 50,000
 Plan before synthesis                       55,000
 Planned size after the first synthesis      100,000
-Synthesis of the current RTL                101,945       syn-6
-Placed, with port and repair buffers        103,980       place-7, place-8
-Final layout, with tree and hold buffers    110,543       signoff-9
+Synthesis of the current RTL                101,945       syn-6 to syn-8
+Placed, with port and repair buffers        103,980       place-7 to place-10
+Final layout, with tree and hold buffers    110,537       signoff-11
 ==========================================  ============  ===================
 
 The synthesized count of each unit in run syn-2 is listed below next to the

@@ -8,81 +8,99 @@ stage it reached and its figures. Timing is at the slow corner (SS, 0.63 V,
 the clock tree the clocks are ideal. Each run named here has a record in
 this folder.
 
-=========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
-Run        Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Cells (um2)  Outcome
-=========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
-syn-1      synthesis    -300      -39.6       n/a        n/a       n/a    12,913       angle unit stages chain two adds
-syn-2      synthesis    -76       -1.5        n/a        n/a       n/a    12,723       speculative second iteration
-place-1    placement    -23.9     -0.21       not run    not run   n/a    14,530       syn-1 netlist, 88 min, utilization 54.6%
-place-2    global pl.   stopped   stopped     not run    not run   n/a    n/a          timing-driven placement, over 30 min
-place-3    repair       -364      -53.9       not run    not run   n/a    n/a          synthesis buffer chains on the sign nets
-cts-1      clock tree   -195      n/a         -33.3      not run   n/a    n/a          place-1 database, skew 163 ps, trial only
-place-4    placement    -172.8    -1.71       not run    not run   n/a    14,192       syn-2, 54 min, 50.9%; only chain ports fail
-cts-2      clock tree   0.0       0.0         4.5        not run   n/a    n/a          scripted trunk, 983 clock pins over 60 ps
-cts-3      clock tree   0.0       0.0         4.7        not run   n/a    n/a          BUFx16f subtree roots, 18 pins over, skew 41 ps
-route-1    routing      -0.2      -0.0003     5.0        0         1      14,838       global route with repair, 64 router passes, 145 min
-signoff-1  sign-off     met       met         -13.9      0         1      14,699       no ECO; FAIL, misses listed, record written
-place-5    placement    -174.6    -1.69       not run    not run   n/a    n/a          grid at 10.8 um M8, 43 min, 51.0%
-cts-4      clock tree   0.0       0.0         4.8        not run   n/a    n/a          split subtree roots, 0 pins over 60 ps, skew 47 ps
-grt-2      global rt.   -6.2      -0.017      5.0        0         n/a    n/a          cts-4 database; grid DRC on it: no judged marker
-syn-3      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          RTL names kept; rtl check passes on it
-place-6    placement    -170.8    -1.68       not run    not run   n/a    n/a          syn-3, 38 min, 51.0%
-cts-5      clock tree   1.0       0.0         4.4        not run   n/a    n/a          syn-3, 0 pins over 60 ps, skew 48 ps
-grt-3      global rt.   0.9       0.0         5.0        0         n/a    n/a          syn-3; routed in detail as route-2 
-eco-1      ECO          met       met         met        n/a       526    n/a          route-1; hold met, 51 slew pins, router markers
-route-2    routing      n/a       n/a         n/a        0         0      n/a          grt-3 database, 20 router passes, 141 min
-eco-2      ECO          n/a       n/a         n/a        n/a       n/a    n/a          route-2; router stopped on SE pins (DRT-1231)
-signoff-2  sign-off     +29.4     0.0         +0.9       0         0      14,725       no ECO; FAIL on a pending row only
-signoff-3  sign-off     +29.4     0.0         +0.9       0         0      14,725       OPEN: slew and IR drop left
-eco-3      ECO          n/a       n/a         n/a        n/a       0      n/a          route-2; header straps, 5,118 nets relaid, 82 min
-swap-1     ECO          +15.7     0.0         +3.7       n/a       n/a    n/a          eco-3; 19 drivers to SLVT, slew misses 5 -> 0
-signoff-4  sign-off     +4.5      0.0         +2.3       0         0      n/a          eco-3 without swap-1; FAIL: 5 slew pins, IR met
-signoff-5  sign-off     +15.7     0.0         +2.3       0         0      14,736       swap-1 layout; PASS, figures recorded
-syn-4      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          snapshot port copy, 101,955 cells
-place-5    placement    -186.3    -1.71       not run    not run   n/a    n/a          misses only at the chain ports, 35 min
-cts-6      clock tree   +13.1     0.0         +11.9      not run   n/a    n/a          scripted leaves, early branch 230-236 ps
-grt-4      global rt.   -25.2     -0.130      +12.0      0         n/a    n/a          slew and hold buffers after setup repair
-grt-5      global rt.   +0.3      0.0         +12.0      0         n/a    n/a          last setup pass keeps the buffers
-route-3    route        n/a       n/a         n/a        n/a       0      n/a          31 min; trunk layers 40 of 114 nets
-eco-4      ECO          +27.2     0.0         +7.9       n/a       0      n/a          193 cells, 5,218 nets relaid, 22 min
-swap-2     ECO          +27.0     0.0         +11.6      n/a       n/a    n/a          3 drivers to SLVT, slew misses 2 -> 0
-signoff-6  sign-off     +27.0     0.0         +9.9       0         0      14,681       FAIL: clocks not run, offset names
-signoff-7  sign-off     +27.0     0.0         +9.9       0         0      14,681       swap-2 layout; PASS, figures recorded
-route-4    route        n/a       n/a         n/a        n/a       0      n/a          twin root; clock slew 55.5, layers 29/115
-grt-6      global rt.   n/a       n/a         n/a        0         n/a    n/a          probe: trunk net on M4-M5 guides at once
-syn-5      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 738ee8b, 101,945 cells
-place-7    placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, 50.92%, repeats place-5
-cts-7      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          twin root, early branch 227-233 ps
-grt-7      global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
-route-5    route        n/a       n/a         n/a        n/a       0      n/a          26 min; trunk layers 31 of 115 nets
-eco-5      ECO          +21.6     0.0         +12.0      n/a       0      n/a          269 cells, 5,360 nets relaid, 21 min
-swap-3     ECO          +22.3     0.0         +11.7      n/a       n/a    n/a          4 drivers to SLVT, slew misses 0
-signoff-8  sign-off     +22.3     0.0         +11.7      0         0      14,685       make signoff in one go, 2 h 46 min; PASS
-route-6    route        n/a       n/a         n/a        n/a       n/a    n/a          probe: trunk nets routed first, 11/115
-route-7    route        n/a       n/a         n/a        n/a       0      n/a          trunks stage on branch trunk-first, 11/115
-route-8    route        n/a       n/a         n/a        n/a       0      n/a          probe: trunks held special; crash at end
-trunks-1   trunks       n/a       n/a         n/a        n/a       60     n/a          narrow windows: 3/115, markers at M5 straps
-trunks-2   trunks       n/a       n/a         n/a        n/a       0      n/a          M5 windows off the straps: 2/115
-trunks-3   trunks       n/a       n/a         n/a        n/a       0      n/a          second pass, 0.08 um margin: same 2/115
-trunks-4   trunks       n/a       n/a         n/a        n/a       16228  n/a          margins under a pitch: stopped
-trunks-5   trunks       n/a       n/a         n/a        n/a       0      n/a          second pass with V5 closed: 0/115
-eco-6      ECO          +21.6     0.0         +12.0      n/a       0      n/a          probe: trunk nets kept, 5,360 nets relaid
-syn-6      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 579fc83, 101,945 cells
-place-8    placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, repeats place-7
-cts-8      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          4th axi_clk delay buffer 10 um south
-grt-8      global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
-trunks-6   trunks       n/a       n/a         n/a        n/a       0      n/a          10 min; trunk layers 1 of 115 after 2 passes
-route-9    route        n/a       n/a         n/a        n/a       0      n/a          27 min; trunk layers 1 of 115 nets
-eco-7      ECO          +22.6     0.0         +12.0      n/a       0      n/a          301 cells, 5,517 nets relaid, 18 min
-swap-4     ECO          +22.9     0.0         +9.8       n/a       n/a    n/a          3 drivers to SLVT, slew misses 0
-signoff-9  sign-off     +22.9     0.0         +10.2      0         0      14,687       make signoff in one go, 2 h 54 min; PASS
-trunks-7   trunks       n/a       n/a         n/a        n/a       0      n/a          probe: the jog blocked in pass 2, 0/115
-=========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
+==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
+Run         Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Cells (um2)  Outcome
+==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
+syn-1       synthesis    -300      -39.6       n/a        n/a       n/a    12,913       angle unit stages chain two adds
+syn-2       synthesis    -76       -1.5        n/a        n/a       n/a    12,723       speculative second iteration
+place-1     placement    -23.9     -0.21       not run    not run   n/a    14,530       syn-1 netlist, 88 min, utilization 54.6%
+place-2     global pl.   stopped   stopped     not run    not run   n/a    n/a          timing-driven placement, over 30 min
+place-3     repair       -364      -53.9       not run    not run   n/a    n/a          synthesis buffer chains on the sign nets
+cts-1       clock tree   -195      n/a         -33.3      not run   n/a    n/a          place-1 database, skew 163 ps, trial only
+place-4     placement    -172.8    -1.71       not run    not run   n/a    14,192       syn-2, 54 min, 50.9%; only chain ports fail
+cts-2       clock tree   0.0       0.0         4.5        not run   n/a    n/a          scripted trunk, 983 clock pins over 60 ps
+cts-3       clock tree   0.0       0.0         4.7        not run   n/a    n/a          BUFx16f subtree roots, 18 pins over, skew 41 ps
+route-1     routing      -0.2      -0.0003     5.0        0         1      14,838       global route with repair, 64 router passes, 145 min
+signoff-1   sign-off     met       met         -13.9      0         1      14,699       no ECO; FAIL, misses listed, record written
+place-5     placement    -174.6    -1.69       not run    not run   n/a    n/a          grid at 10.8 um M8, 43 min, 51.0%
+cts-4       clock tree   0.0       0.0         4.8        not run   n/a    n/a          split subtree roots, 0 pins over 60 ps, skew 47 ps
+grt-2       global rt.   -6.2      -0.017      5.0        0         n/a    n/a          cts-4 database; grid DRC on it: no judged marker
+syn-3       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          RTL names kept; rtl check passes on it
+place-6     placement    -170.8    -1.68       not run    not run   n/a    n/a          syn-3, 38 min, 51.0%
+cts-5       clock tree   1.0       0.0         4.4        not run   n/a    n/a          syn-3, 0 pins over 60 ps, skew 48 ps
+grt-3       global rt.   0.9       0.0         5.0        0         n/a    n/a          syn-3; routed in detail as route-2 
+eco-1       ECO          met       met         met        n/a       526    n/a          route-1; hold met, 51 slew pins, router markers
+route-2     routing      n/a       n/a         n/a        0         0      n/a          grt-3 database, 20 router passes, 141 min
+eco-2       ECO          n/a       n/a         n/a        n/a       n/a    n/a          route-2; router stopped on SE pins (DRT-1231)
+signoff-2   sign-off     +29.4     0.0         +0.9       0         0      14,725       no ECO; FAIL on a pending row only
+signoff-3   sign-off     +29.4     0.0         +0.9       0         0      14,725       OPEN: slew and IR drop left
+eco-3       ECO          n/a       n/a         n/a        n/a       0      n/a          route-2; header straps, 5,118 nets relaid, 82 min
+swap-1      ECO          +15.7     0.0         +3.7       n/a       n/a    n/a          eco-3; 19 drivers to SLVT, slew misses 5 -> 0
+signoff-4   sign-off     +4.5      0.0         +2.3       0         0      n/a          eco-3 without swap-1; FAIL: 5 slew pins, IR met
+signoff-5   sign-off     +15.7     0.0         +2.3       0         0      14,736       swap-1 layout; PASS, figures recorded
+syn-4       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          snapshot port copy, 101,955 cells
+place-5     placement    -186.3    -1.71       not run    not run   n/a    n/a          misses only at the chain ports, 35 min
+cts-6       clock tree   +13.1     0.0         +11.9      not run   n/a    n/a          scripted leaves, early branch 230-236 ps
+grt-4       global rt.   -25.2     -0.130      +12.0      0         n/a    n/a          slew and hold buffers after setup repair
+grt-5       global rt.   +0.3      0.0         +12.0      0         n/a    n/a          last setup pass keeps the buffers
+route-3     route        n/a       n/a         n/a        n/a       0      n/a          31 min; trunk layers 40 of 114 nets
+eco-4       ECO          +27.2     0.0         +7.9       n/a       0      n/a          193 cells, 5,218 nets relaid, 22 min
+swap-2      ECO          +27.0     0.0         +11.6      n/a       n/a    n/a          3 drivers to SLVT, slew misses 2 -> 0
+signoff-6   sign-off     +27.0     0.0         +9.9       0         0      14,681       FAIL: clocks not run, offset names
+signoff-7   sign-off     +27.0     0.0         +9.9       0         0      14,681       swap-2 layout; PASS, figures recorded
+route-4     route        n/a       n/a         n/a        n/a       0      n/a          twin root; clock slew 55.5, layers 29/115
+grt-6       global rt.   n/a       n/a         n/a        0         n/a    n/a          probe: trunk net on M4-M5 guides at once
+syn-5       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 738ee8b, 101,945 cells
+place-7     placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, 50.92%, repeats place-5
+cts-7       clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          twin root, early branch 227-233 ps
+grt-7       global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
+route-5     route        n/a       n/a         n/a        n/a       0      n/a          26 min; trunk layers 31 of 115 nets
+eco-5       ECO          +21.6     0.0         +12.0      n/a       0      n/a          269 cells, 5,360 nets relaid, 21 min
+swap-3      ECO          +22.3     0.0         +11.7      n/a       n/a    n/a          4 drivers to SLVT, slew misses 0
+signoff-8   sign-off     +22.3     0.0         +11.7      0         0      14,685       make signoff in one go, 2 h 46 min; PASS
+route-6     route        n/a       n/a         n/a        n/a       n/a    n/a          probe: trunk nets routed first, 11/115
+route-7     route        n/a       n/a         n/a        n/a       0      n/a          trunks stage on branch trunk-first, 11/115
+route-8     route        n/a       n/a         n/a        n/a       0      n/a          probe: trunks held special; crash at end
+trunks-1    trunks       n/a       n/a         n/a        n/a       60     n/a          narrow windows: 3/115, markers at M5 straps
+trunks-2    trunks       n/a       n/a         n/a        n/a       0      n/a          M5 windows off the straps: 2/115
+trunks-3    trunks       n/a       n/a         n/a        n/a       0      n/a          second pass, 0.08 um margin: same 2/115
+trunks-4    trunks       n/a       n/a         n/a        n/a       16228  n/a          margins under a pitch: stopped
+trunks-5    trunks       n/a       n/a         n/a        n/a       0      n/a          second pass with V5 closed: 0/115
+eco-6       ECO          +21.6     0.0         +12.0      n/a       0      n/a          probe: trunk nets kept, 5,360 nets relaid
+syn-6       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 579fc83, 101,945 cells
+place-8     placement    -186.3    -1.71       not run    not run   n/a    n/a          31 min, repeats place-7
+cts-8       clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          4th axi_clk delay buffer 10 um south
+grt-8       global rt.   0.0       0.0         +12.0      0         n/a    n/a          10 min
+trunks-6    trunks       n/a       n/a         n/a        n/a       0      n/a          10 min; trunk layers 1 of 115 after 2 passes
+route-9     route        n/a       n/a         n/a        n/a       0      n/a          27 min; trunk layers 1 of 115 nets
+eco-7       ECO          +22.6     0.0         +12.0      n/a       0      n/a          301 cells, 5,517 nets relaid, 18 min
+swap-4      ECO          +22.9     0.0         +9.8       n/a       n/a    n/a          3 drivers to SLVT, slew misses 0
+signoff-9   sign-off     +22.9     0.0         +10.2      0         0      14,687       make signoff in one go, 2 h 54 min; PASS
+trunks-7    trunks       n/a       n/a         n/a        n/a       0      n/a          probe: the jog blocked in pass 2, 0/115
+syn-7       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 8c518e2, netlist of syn-6
+place-9     placement    -186.3    -1.71       not run    not run   n/a    n/a          38 min, 3 cells flipped against place-8
+cts-9       clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          as cts-8
+grt-9       global rt.   0.0       0.0         +12.0      0         n/a    n/a          13 min
+trunks-8    trunks       n/a       n/a         n/a        n/a       0      n/a          pass 2 in the same session: same jog, 1/115
+signoff-10  sign-off     stopped   stopped     stopped    0         n/a    n/a          stopped in the route stage after trunks-8
+trunks-9    trunks       n/a       n/a         n/a        n/a       0      n/a          probe: pass 2 in a fresh session, 0/115
+syn-8       synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 0baf9e0, netlist of syn-6
+place-10    placement    -186.3    -1.71       not run    not run   n/a    n/a          38 min, as place-9
+cts-10      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          as cts-8
+grt-10      global rt.   0.0       0.0         +12.0      0         n/a    n/a          13 min
+trunks-10   trunks       n/a       n/a         n/a        n/a       0      n/a          13 min; 0/115 after pass 2 (fresh session)
+route-11    route        n/a       n/a         n/a        n/a       0      n/a          33 min; trunk layers 0 of 115 nets
+eco-8       ECO          +19.9     0.0         +12.0      n/a       0      n/a          296 cells, 5,471 nets relaid, 23 min
+swap-5      ECO          +21.1     0.0         +11.9      n/a       n/a    n/a          5 drivers to SLVT, slew misses 0
+signoff-11  sign-off     +21.1     0.0         +12.0      0         0      14,687       make signoff 2 h 50 min, record run; PASS
+release-1   release      +21.1     0.0         +12.0      0         0      14,687       make release on signoff-11's build; PASS (29)
+==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
 inputs in checks-1. Runs route-2, eco-2, signoff-2 and signoff-3 share the
 record signoff-2, runs eco-3, swap-1, signoff-4 and signoff-5 the
 record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, syn-5 to
 signoff-8, route-6 and route-7 the record signoff-8, and runs route-8,
-trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9. Hold in the signoff-1 row is the worst of both modes at
+trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9, and runs syn-7
+to signoff-10, trunks-9 and syn-8 to signoff-11 the record signoff-11. Hold in the signoff-1 row is the worst of both modes at
 all corners.
