@@ -139,7 +139,7 @@ route: grt
 # The ECO reads parasitics extracted from the routed database in a session
 # of its own, since extraction drops the router's patches from a database
 # written after it.
-ECO_INPUTS = flow/eco_nets.tcl flow/trunk_nets.tcl $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
+ECO_INPUTS = flow/eco_nets.tcl $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
 
 # A detailed route that stops on a pin without an access point (DRT-1231)
 # is run again in a fresh session, which also reroutes that pin's net;

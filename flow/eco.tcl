@@ -185,41 +185,26 @@ foreach pin $access_pins {
 
 # ── Wires ending on pins away from their access points ───────────────
 
-# The router's first passes on a routed database load every routed net
-# in every tile and stop with DRT-1231 where a wire ends on a pin away
-# from its access points (flow/eco_nets.tcl says where). When anything
-# is routed again, such nets are laid again from their guides too. With
-# nothing to route, the stage keeps the routed wires as they are.
-set pins_changed $dirty
-set bridges [dict create]
+# The main route and this stage's route keep at least 10 access points a
+# pin (flow/route.tcl), so the nets that end a wire on a pin away from
+# its preferred access point (flow/eco_nets.tcl) are counted for the
+# report but not laid again: probe drt-4 routed clean so. Should the
+# router still stop on a pin without an access point, the Makefile runs
+# the stage again and that pin's net is laid again (below).
+set bridge_count 0
 if {[dict size $dirty] > 0} {
   source flow/eco_nets.tcl
-  set bridges [eco_nets_pin_bridges $block]
-  dict for {name net} $bridges {
-    dict set dirty $name $net
-  }
+  set bridge_count [dict size [eco_nets_pin_bridges $block]]
 }
 
-# ── Clock trunks ─────────────────────────────────────────────────────
-
-# The trunk nets keep the wiring of the trunk pass (flow/trunks.tcl), so
-# a trunk net listed only for a pin bridge is not laid again here: the
-# router would route it on its own choice of layers. Should the router
-# then stop on a trunk pin without an access point, the next attempt
-# lays that net again (below), and the layer report shows it.
-source flow/trunk_nets.tcl
-foreach name [trunk_nets_find $block] {
-  if {[dict exists $bridges $name] && ![dict exists $pins_changed $name]} {
-    dict unset dirty $name
-    dict unset bridges $name
-    puts $report "Trunk net kept although it ends on a pin away from its access point: $name"
-  }
-}
+# Clock trunk nets are laid again only when a cell on them changed or a
+# pin of theirs stopped an earlier attempt; the layer report
+# (make clock-layers) reads them on this stage's database as well.
 
 puts $report ""
 puts $report [format "Changed cells   %8d" [llength $changed]]
 puts $report [format "Port pins moved onto tracks %d" [llength $moved_pins]]
-puts $report [format "Nets ending on a pin away from its access point %d" [dict size $bridges]]
+puts $report [format "Nets ending on a pin away from its preferred access point %d, not laid again" $bridge_count]
 puts $report [format "Rerouted nets   %8d" [dict size $dirty]]
 
 # The router can stop on a pin without an access point (DRT-1231) on a
@@ -237,7 +222,7 @@ if {[dict size $dirty] > 0} {
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1} message]
   set text [utl::teeStringEnd]
   if {$failed} {
     set found [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]

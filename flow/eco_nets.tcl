@@ -1,9 +1,11 @@
 # ──────────────────────────────────────────────────────────────────────
-#  eco_nets.tcl · srde nets whose wires the ECO lays again
+#  eco_nets.tcl · srde nets ending a wire on a pin off its access points
 # ──────────────────────────────────────────────────────────────────────
 
-# Sourced by flow/eco.tcl. Each procedure returns a dict of net name to
-# dbNet.
+# Sourced by flow/eco.tcl, which counts these nets for its report. Each
+# procedure returns a dict of net name to dbNet. Up to signoff-12 the ECO
+# laid them all again; with at least 10 access points a pin in the main
+# route (flow/route.tcl) it no longer does.
 
 # The router's first passes on a routed database (incremental mode) load
 # every routed net in every tile, and stop with DRT-1231 where a tile

@@ -48,9 +48,16 @@ puts "route: trunk wiring of $copied nets copied"
 
 # ── Detailed route ───────────────────────────────────────────────────
 
+# The router lands wires on the long M2 bars of scan flop pins (SE, SI)
+# away from the few access points it keeps by default (3 a pin). A later
+# router session that rips up a tile holding such a wire and none of the
+# pin's access points stops with DRT-1231. With at least 10 access points
+# a pin, the ECO of probe drt-4 routed clean without laying those nets
+# again (runs, record signoff-12).
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
+  -min_access_points 10 \
   -verbose 1
 
 write_db $stages/5_2_route.odb
