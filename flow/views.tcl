@@ -56,7 +56,7 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
   set parasitics "read from $::env(VIEW_SPEF)"
   set spef $out/srde_$corner.spef
-  if {$corner eq "slow" && [file normalize $::env(VIEW_SPEF)] ne [file normalize $spef]} {
+  if {$mode eq "func" && [file normalize $::env(VIEW_SPEF)] ne [file normalize $spef]} {
     file copy -force $::env(VIEW_SPEF) $spef
   }
 } elseif {$routed > 0} {

@@ -23,9 +23,10 @@ fail() {
     exit 1
 }
 
-views=(srde_slow.lib srde_fast.lib srde_typical.lib srde.lef srde.v srde_slow.spef srde.gds)
-for mode in func scan_shift; do
-    for corner in slow fast typical; do
+views=(srde_slow.lib srde_fast.lib srde_typical.lib srde.lef srde.v srde.gds)
+for corner in slow fast typical; do
+    views+=("srde_$corner.spef")
+    for mode in func scan_shift; do
         views+=("srde_${mode}_${corner}.sdc")
     done
 done
@@ -44,23 +45,21 @@ rm -f "$gds"
 
 # ── Timing views ──────────────────────────────────────────────────────
 
-# One session a corner. The extraction rules hold a single corner, so the
-# fast and typical sessions read the slow session's SPEF.
+# One session a corner, each extracting its own SPEF (the kit's extraction
+# rules hold one set, so the three carry the same values). A given
+# VIEW_SPEF is read at every corner instead and copied to each corner's
+# name.
 given_spef=${VIEW_SPEF:-}
 for corner in slow fast typical; do
-    spef=$given_spef
-    if [[ $corner != slow && -z $spef ]]; then
-        spef=$VIEW_OUT/srde_slow.spef
-    fi
     start=$(date +%s)
-    VIEW_CORNER=$corner VIEW_SPEF=$spef "$openroad" -exit -no_init -threads "$threads" \
+    VIEW_CORNER=$corner VIEW_SPEF=$given_spef "$openroad" -exit -no_init -threads "$threads" \
         -log "$logs/views_$corner.log" flow/views.tcl > /dev/null ||
         fail "flow/views.tcl stopped at the $corner corner, see $logs/views_$corner.log"
     echo "write_views: $corner corner, $(( $(date +%s) - start )) s"
 done
 for corner in slow fast typical; do
     start=$(date +%s)
-    VIEW_CORNER=$corner VIEW_MODE=scan_shift VIEW_SPEF=${given_spef:-$VIEW_OUT/srde_slow.spef} \
+    VIEW_CORNER=$corner VIEW_MODE=scan_shift VIEW_SPEF=${given_spef:-$VIEW_OUT/srde_$corner.spef} \
         "$openroad" -exit -no_init -threads "$threads" \
         -log "$logs/views_scan_shift_$corner.log" flow/views.tcl > /dev/null ||
         fail "flow/views.tcl stopped in scan shift at the $corner corner, see $logs/views_scan_shift_$corner.log"
@@ -100,7 +99,9 @@ done
     fail "$VIEW_OUT/srde.lef does not hold the one macro srde"
 grep -qE '^module srde ' "$VIEW_OUT/srde.v" || fail "$VIEW_OUT/srde.v holds no module srde"
 [[ $(grep -c '^module ' "$VIEW_OUT/srde.v") == 1 ]] || fail "$VIEW_OUT/srde.v holds more than the module srde"
-grep -qx '\*DESIGN "srde"' "$VIEW_OUT/srde_slow.spef" || fail "$VIEW_OUT/srde_slow.spef is not extracted from srde"
+for corner in slow fast typical; do
+    grep -qx '\*DESIGN "srde"' "$VIEW_OUT/srde_$corner.spef" || fail "$VIEW_OUT/srde_$corner.spef is not extracted from srde"
+done
 top=$("${PYTHON_EXE:-python3}" -c 'import sys, klayout.db as db; l = db.Layout(); l.read(sys.argv[1]); print(" ".join(c.name for c in l.top_cells()))' "$VIEW_OUT/srde.gds") ||
     fail "$VIEW_OUT/srde.gds could not be read"
 [[ $top == srde ]] || fail "$VIEW_OUT/srde.gds has top cells '$top', not srde"
