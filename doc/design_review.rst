@@ -350,3 +350,24 @@ below with its reason and the run that measured it.
      - 0 of 115 on the trunk pass in trunks-9 (11, 4, 3, 3, 0 markers);
        0 of 115 on the routed and final databases of signoff-11 and
        signoff-12
+   * - C19
+     - The route stage's and the ECO's detailed route keep at least ten
+       access points a pin (``-min_access_points 10``), and the ECO no
+       longer lays again the nets that end a wire on a pin away from its
+       preferred access point
+     - The main route landed wires on the M2 bars of scan flops (SE, SI)
+       where the pin had no access point, and a later router session
+       stopped there with DRT-1231 (eco-1, eco-2; probes drt-2 and drt-3);
+       the ECO worked round it by laying about 4,900 such nets again
+       (eco-9: 5,529 nets rerouted)
+     - Probe drt-4, then eco-10 in signoff-13: the ECO routed 659 nets in
+       one attempt, 265, 5, 2 and 0 markers, no DRT-1231, with 4,951 such
+       nets left as routed; 13,434 valid via access points against
+       10,450
+   * - C20
+     - The views write SPEF for each corner, each extracted in its
+       corner's session
+     - The hand-off asks for SPEF at each corner; signoff-12 wrote one
+       file, read by all three corners' sessions
+     - Three files in signoff-13, with the same values, since the kit's
+       extraction rules hold one set

@@ -28,8 +28,10 @@ Liberty   the block's timing model at the slow (``srde_slow.lib``, setup
           of its own and without the SDC's driving cells
 Netlist   the final Verilog netlist (``srde.v``) after scan insertion and
           routing, without fill, tap and decap cells
-SPEF      the extracted parasitics (``srde_slow.spef``); the kit's
-          extraction rules hold one corner, so this file serves every corner
+SPEF      the extracted parasitics at each corner (``srde_slow.spef``,
+          ``srde_fast.spef``, ``srde_typical.spef``), each extracted in its
+          corner's session; the kit's extraction rules hold one set, so the
+          three carry the same values
 SDC       the constraints of each mode at each corner
           (``srde_func_slow.sdc`` to ``srde_scan_shift_typical.sdc``), written
           out with the values and the corner's derates, so that each reads
