@@ -10,9 +10,9 @@ for 850 MHz at the slow corner with aging derates. Its function, ports and
 registers are given in Horsham-SRDE specification and Horsham-SRDE
 interface. The views below are built from the final database by
 ``scripts/write_views.sh``, one openroad session a corner, as part of
-``make signoff``. The figures in these notes come from run signoff-12,
-one ``make signoff`` from a clean checkout of commit ``fa98038`` (the
-layout swap-6), unless another run is named.
+``make signoff``. The figures in these notes come from run signoff-13,
+one ``make signoff`` from a clean checkout of commit ``8d14d34`` (the
+layout swap-7), unless another run is named.
 
 ========  ==================================================================
 View      Content
@@ -106,19 +106,19 @@ insertion to those budgets (section 4).
 
 The slack below is the worst over the paths that start or end at each
 interface's ports, in the functional mode, from the final database and its
-extracted parasitics (``make port-report`` on the signoff-12 layout): setup
+extracted parasitics (``make port-report`` on the signoff-13 layout): setup
 at the slow corner with the setup aging derate, hold at the fast corner
 with the hold aging derate.
 
 ==================  =====  ======  ========================  ===============  ============  ===========
 Interface           Ports  Edge    Outside budget            Counted from     Setup at SS   Hold at FF
 ==================  =====  ======  ========================  ===============  ============  ===========
-Snapshot inputs     115    west    765 ps, hold 0 ps         ``clk`` pin      +39.4 ps      +23.4 ps
-``snap_ready``      1      west    765 ps                    ``clk`` pin      +48.9 ps      +153.8 ps
-Result inputs       1      east    530 ps                    mean arrival     +112.3 ps     +24.9 ps
-Result outputs      129    east    530 ps                    mean arrival     +315.2 ps     +42.8 ps
-AXI inputs          57     north   1,176 ps of 2,352 ps      mean arrival     +730.5 ps     +12.9 ps
-AXI outputs         41     north   1,176 ps of 2,352 ps      mean arrival     +883.9 ps     +47.2 ps
+Snapshot inputs     115    west    765 ps, hold 0 ps         ``clk`` pin      +37.5 ps      +23.2 ps
+``snap_ready``      1      west    765 ps                    ``clk`` pin      +48.7 ps      +153.8 ps
+Result inputs       1      east    530 ps                    mean arrival     +112.4 ps     +24.7 ps
+Result outputs      129    east    530 ps                    mean arrival     +315.5 ps     +42.3 ps
+AXI inputs          57     north   1,176 ps of 2,352 ps      mean arrival     +729.6 ps     +13.0 ps
+AXI outputs         41     north   1,176 ps of 2,352 ps      mean arrival     +886.4 ps     +47.1 ps
 ==================  =====  ======  ========================  ===============  ============  ===========
 
 In scan shift every scan and test port has 5 ns of the 10 ns period each
@@ -140,16 +140,16 @@ scan shift both pins carry 100 MHz.
 
 The insertion from each pin to its registers' clock pins, in the
 functional mode with extracted parasitics (the project's clock report on
-the signoff-12 layout), is given below for the top's balancing. The mean is
+the signoff-13 layout), is given below for the top's balancing. The mean is
 what the result, AXI and scan budgets count from.
 
 ==========  ======  =====================  ==========  ==========
 Clock       Corner  Insertion (ps)         Mean (ps)   Skew (ps)
 ==========  ======  =====================  ==========  ==========
-core_clk    SS      206.4 to 253.8         232.3       47.4
+core_clk    SS      206.5 to 253.8         232.4       47.3
 core_clk    FF      129.1 to 157.9         144.1       28.8
-axi_clk     SS      222.7 to 232.7         228.8       10.0
-axi_clk     FF      127.7 to 134.8         132.3       7.2
+axi_clk     SS      223.3 to 232.9         229.3       9.7
+axi_clk     FF      128.0 to 134.8         132.5       6.9
 ==========  ======  =====================  ==========  ==========
 
 The 116 snapshot port registers take the early branch of ``core_clk``
@@ -160,7 +160,7 @@ Hold inside the block is repaired with a 12 ps margin in the flow. Flat
 timing at a top has read hold inside a block 4 to 6 ps worse than the block
 alone, so the block keeps at least 5 ps at its own sign-off in both modes:
 +12.0 ps in scan shift and +12.0 ps in the functional mode at FF
-in run signoff-12.
+in run signoff-13.
 
 5 Resets
 ========
@@ -221,9 +221,9 @@ trunk nets with wire below M6 on the routed and the final database.
 9 Status
 ========
 
-Run signoff-12 built this layout by one ``make signoff`` from a clean
-checkout of commit ``fa98038``. Its ``signoff run --record`` step ended
+Run signoff-13 built this layout by one ``make signoff`` from a clean
+checkout of commit ``8d14d34``. Its ``signoff run --record`` step ended
 SIGNOFF PASS with 28 checks passed, the project's own checks passed on
 the same layout, and nothing is open in ``signoff/pending``. This layout
-is release 1.0 (Horsham-SRDE release notes, 1.0); the release bars
-passed on it (run release-2).
+is release 1.1 (Horsham-SRDE release notes, 1.1, which also list what
+changed from 1.0); the release bars passed on it (run release-3).

@@ -1,5 +1,5 @@
 ===============================
-Horsham-SRDE release notes, 1.0
+Horsham-SRDE release notes, 1.1
 ===============================
 
 1 What the block is
@@ -15,45 +15,61 @@ status and counters. It is one flat ASAP7 block of 240.408 x 171.720 um with
 eight 256x64 and two 64x28 fakeram macros, closed at 850 MHz (1,176 ps) at
 SS, 0.63 V, 100 C with aging derates.
 
-2 Status of 1.0
+2 Status of 1.1
 ===============
 
-1.0 is the layout of run signoff-12, built by one ``make signoff`` from a
-clean checkout of commit ``fa98038``. The target's own ``signoff run
+1.1 is the layout of run signoff-13, built by one ``make signoff`` from a
+clean checkout of commit ``8d14d34``. The target's own ``signoff run
 signoff/srde.toml --record`` step ended SIGNOFF PASS with 28 checks
 passed, the project's own checks passed on the same layout, the
 clock-layer report on the routed and the final database among them (0 of
 115 trunk nets with wire below M6), and ``signoff/pending`` holds nothing
 open. The release bars (``make release``, ``signoff run
 signoff/srde.toml --release``) then ran on the same build from a clean
-checkout of commit ``2abc333``, which holds the run's record:
+checkout of commit ``3ef9970``, which holds the run's record:
 SIGNOFF PASS with 29 checks passed, the record check among them, which
-found the run's 18 main figures within 2% of signoff-12's record (run
-release-2).
+found the run's 18 main figures within 2% of signoff-13's record (run
+release-3).
 
-3 Figures of run signoff-12
+Changes from 1.0
+----------------
+
+1.0 was the layout of run signoff-12 (commit ``fa98038``), released by
+run release-2. 1.1 changes the flow in two places and the RTL and the
+constraints not at all:
+
+- The main detailed route and the ECO's route keep at least ten access
+  points a pin. In 1.0 the main route landed wires on the M2 bars of
+  scan flops where the pin had no access point, and the ECO laid about
+  4,900 such nets again so that its router would not stop on them
+  (DRT-1231). The ECO of 1.1 routed 659 nets, against 5,529, with no
+  stop.
+- The views hold SPEF for each corner, where 1.0 held one file for all
+  three.
+
+3 Figures of run signoff-13
 ===========================
 
-Run signoff-12 took 2 h 56 min for ``make signoff`` at 14 threads, of
-which 31 min were ``signoff run --record`` at 15 cores.
+Run signoff-13 took 4 h 6 min for ``make signoff`` at 14 threads, of
+which 37 min were ``signoff run --record`` at 15 cores.
 
 ==================================  ==========================================
-Item                                signoff-12
+Item                                signoff-13
 ==================================  ==========================================
-Setup, 1,176 ps at SS with aging    +22.4 ps (func SS), met at SS, TT and FF
+Setup, 1,176 ps at SS with aging    +26.6 ps (func SS), met at SS, TT and FF
                                     in both modes
 Hold at FF with aging               +12.0 ps in both modes
-``snap_ready`` from the clock pin   +48.9 ps at SS
-Snapshot inputs from the clock pin  setup +39.4 ps at SS, hold +23.4 ps
+``snap_ready`` from the clock pin   +48.8 ps at SS
+Snapshot inputs from the clock pin  setup +37.5 ps at SS, hold +23.2 ps
                                     at FF
-Clock slew, insertion, skew         55.0 ps; core_clk 206.4 to 253.8 ps,
-                                    skew 47.4 ps; axi_clk 222.7 to 232.7 ps
+Clock slew, insertion, skew         54.9 ps; core_clk 206.5 to 253.8 ps,
+                                    skew 47.3 ps; axi_clk 223.3 to 232.9 ps
                                     (SS, own clock report)
 Static IR drop                      VDD 1.22%, VSS 1.14%; 84.5 mW at TT
 Routing, DRC, LVS                   0 markers, clean, clean
-Die and utilization                 240.408 x 171.720 um, 52.56%
-Cells                               101,945 after synthesis, 110,550 placed
-SLVT share                          0.13% (146 cells)
+Die and utilization                 240.408 x 171.720 um, 52.57%
+Cells                               101,945 after synthesis, 110,579 placed
+SLVT share                          0.13% (145 cells)
 Throughput and latency (bench)      2,083 cycles per cell, 3,557 cycles
 Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% of
                                     all mutants and 85% of control mutants
@@ -72,26 +88,27 @@ Clock trunk layers                  0 of 115 trunk nets with wire below M6,
 database, the GDS, the LEF abstract with the pins in the order of the
 integration notes and the supply pins on M8 and M9, Liberty at the slow,
 fast and typical corners, each written in a session of its own, the
-netlist without fill, taps or decaps, the extracted SPEF, and the SDC of
-each mode at each corner written out to read alone. Horsham-SRDE
+netlist without fill, taps or decaps, SPEF at the slow, fast and typical
+corners, each extracted in its corner's session, and the SDC of each
+mode at each corner written out to read alone. Horsham-SRDE
 integration, section 1, describes each, and its section 2 gives the pin
 table that the view script checks the abstract and the netlist against.
 
 5 Limits of this release
 ========================
 
-- SPEF is written once. The kit's extraction rules hold a single corner,
-  so the one file serves the slow, fast and typical timing views alike.
+- The kit's extraction rules hold one set, so the three SPEF files carry
+  the same values; only the derates of the SDC and the Liberty corners
+  differ between corners.
 - The GDS holds the fakeram macros as cells without drawn content, since
   the kit provides none.
-- The cause of the router's DRT-1231 stops in the ECO (wires that the main
-  detailed route ends on a pin's M2 shape away from its preferred access
-  points) is not fixed at the main route. The ECO lays those nets again whenever
-  it routes (4,935 nets in eco-9, 5,529 in all), which is most of its 18
-  minutes; the layout is clean after it. Probes (runs drt-1 to drt-4)
-  narrowed the cause to wires that land on the M2 bars of scan flops
-  where the pin has no access point, and ten access points a pin removed
-  the stops in one probe; that change is not in 1.0.
+- The ECO's count of nets that end a wire on a pin away from its
+  preferred access point stays near 1.0's (4,951 after the repair, 4,935
+  in 1.0), since it measures from the preferred access point alone.
+  Whether each such wire now ends at one of the added access points was
+  not read (the other access points cannot be read from Tcl or Python in
+  this installation); the ECO's router did not stop on any of them. The
+  count is a report, not a check.
 - The requirement's estimate of about 50,000 cells stands against
-  110,550 in the layout; the specification, section 14, gives the reasons
+  110,579 in the layout; the specification, section 14, gives the reasons
   by unit.

@@ -566,7 +566,7 @@ The clock trees are built by script, without the tree builder. Two
 of the first trunk level, and then a second level of four and 64 taps.
 One root alone drove both halves in the layout of run signoff-7, and the
 halves' inputs saw 68.1 ps at SS over about 230 um of wire; with the twin
-root the worst clock slew is 55.0 ps at SS (run signoff-12). The flops
+root the worst clock slew is 54.9 ps at SS (run signoff-13). The flops
 are split at the median, alternately in x and y, into 64 groups of equal
 size, and each tap is placed at the centroid of its group. Each trunk
 buffer is placed at the centroid of the buffers that it drives. A trunk
@@ -795,20 +795,20 @@ register, beside the register, 15 on each input in run cts-6. Against the
 mean arrival, the result and AXI ports need hold only for their
 register's offset from the mean.
 
-The tree stage of runs cts-7 to cts-11 reported the early branch at 227.2
+The tree stage of runs cts-7 to cts-12 reported the early branch at 227.2
 to 233.4 ps and the main tree at 240.8 to 279.8 ps at SS with placement
-parasitics. The figures of the signoff-12 layout, with extracted
+parasitics. The figures of the signoff-13 layout, with extracted
 parasitics (the insertion from the own clock report, the ``snap_ready``
 slack from ``signoff`` and the inputs' slack from the port report), are
 listed below.
 
 =====================================  ====================
-Item                                   signoff-12
+Item                                   signoff-13
 =====================================  ====================
-``core_clk`` insertion, SS             206.4 to 253.8 ps
-``snap_ready`` setup from the pin, SS  +48.9 ps
-Snapshot input setup, SS               +39.4 ps
-Snapshot input hold, FF                +23.4 ps
+``core_clk`` insertion, SS             206.5 to 253.8 ps
+``snap_ready`` setup from the pin, SS  +48.8 ps
+Snapshot input setup, SS               +37.5 ps
+Snapshot input hold, FF                +23.2 ps
 =====================================  ====================
 
 14 Size
@@ -828,9 +828,9 @@ Count                                       Cells         Run
 Requirement's estimate                      about 50,000
 Plan before synthesis                       55,000
 Planned size after the first synthesis      100,000
-Synthesis of the current RTL                101,945       syn-6 to syn-9
-Placed, with port and repair buffers        103,980       place-7 to place-11
-Final layout, with tree and hold buffers    110,550       signoff-12
+Synthesis of the current RTL                101,945       syn-6 to syn-10
+Placed, with port and repair buffers        103,980       place-7 to place-12
+Final layout, with tree and hold buffers    110,579       signoff-13
 ==========================================  ============  ===================
 
 The synthesized count of each unit in run syn-2 is listed below next to the

@@ -108,6 +108,16 @@ release-2   release      +22.4     0.0         +12.0      0         0      14,68
 drt-2       ECO          n/a       n/a         n/a        n/a       n/a    n/a          probe: 12 feedthrough nets only; DRT-1231
 drt-3       ECO          n/a       n/a         n/a        n/a       n/a    n/a          probe: 845 far-end nets only; DRT-1231
 drt-4       route, ECO   +27.0     0.0         +12.0      n/a       0      n/a          probe: 10 access points a pin; ECO clean
+syn-10      synthesis    n/a       n/a         n/a        n/a       n/a    n/a          clean checkout of 8d14d34, netlist of syn-9
+place-12    placement    -186.3    -1.71       not run    not run   n/a    n/a          42 min, as place-11
+cts-12      clock tree   +9.2      0.0         +11.8      not run   n/a    n/a          as cts-11
+grt-12      global rt.   0.0       0.0         +12.0      0         n/a    n/a          16 min
+trunks-12   trunks       n/a       n/a         n/a        n/a       0      n/a          20 min; 0/115 after pass 2, as trunks-11
+route-13    route        +27.0     0.0         +5.9       n/a       0      n/a          10 access points a pin; 5 passes, 49 min
+eco-10      ECO          +27.0     0.0         +12.0      n/a       0      n/a          337 cells, 659 nets rerouted, no DRT-1231
+swap-7      ECO          +26.6     0.0         +12.0      n/a       n/a    n/a          2 buffers to SLVT, slew misses 0
+signoff-13  sign-off     +26.6     0.0         +12.0      0         0      14,690       make signoff 4 h 6 min, own step; PASS
+release-3   release      +26.6     0.0         +12.0      0         0      14,690       make release on signoff-13's build; PASS (29)
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -117,5 +127,6 @@ record signoff-4, runs syn-4 to signoff-7 the record signoff-6, and runs grt-6, 
 signoff-8, route-6 and route-7 the record signoff-8, and runs route-8,
 trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9, and runs syn-7
 to signoff-10, trunks-9 and syn-8 to signoff-11 the record signoff-11, and runs syn-9 to
-release-2 and drt-1 to drt-4 the record signoff-12. Hold in the signoff-1 row is the worst of both modes at
+release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
+release-3 the record signoff-13. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -330,7 +330,8 @@ swapped or signed off. The change is on the local branch ``drt-access``
 bridge nets for its report and no longer lays them again), which has
 not run as committed. It is not on main, since main's flow is the one
 that signoff-12 signed off; a ``make signoff`` of the branch (about 3
-hours) decides whether it is merged.
+hours) decides whether it is merged. (Afterwards: the change went into the flow in
+commit ``ee85523`` and ran in signoff-13, record signoff-13.)
 
 release-2: the release bars
 ===========================

@@ -9,34 +9,31 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: release 1.0 (run signoff-12): one plain `make signoff` from a
-clean checkout of commit `fa98038` built the block and ended SIGNOFF PASS
+**Status: release 1.1 (run signoff-13): one plain `make signoff` from a
+clean checkout of commit `8d14d34` built the block and ended SIGNOFF PASS
 in its own `signoff` step (28 checks, `--record`), every own check passed
 on that layout, `signoff/pending` is empty, and the release bars passed
-on it (`make release`, run release-2: SIGNOFF PASS, 29 checks).** The RTL, model and
+on it (`make release`, run release-3: SIGNOFF PASS, 29 checks).** The RTL, model and
 testbench are complete and pass. `make signoff` built the block from
 synthesis through placement, the scripted clock tree, the trunk stage that
 routes the clock trunk nets first, routing, the ECO, the flavour swap,
 fill, GDS and the hand-off views, ran `signoff run signoff/srde.toml
---record` and then the own checks, in 2 h 56 min at 14 threads (15 cores
+--record` and then the own checks, in 4 h 6 min at 14 threads (15 cores
 for `signoff`). Setup and hold are met in both modes at SS, TT and FF:
-setup +22.4 ps, hold +12.0 ps; `snap_ready` meets its budget from the
-clock pin by 48.9 ps; data slew, static IR drop, routing, DRC and LVS
+setup +26.6 ps, hold +12.0 ps; `snap_ready` meets its budget from the
+clock pin by 48.8 ps; data slew, static IR drop, routing, DRC and LVS
 pass. The own checks pass: the clock report (every corner and mode), the
 clock trunk layers on the routed and the final database (0 of 115 trunk
 nets with wire below M6), the outline, the scan chains and the reset.
-What stays open is not a sign-off item: the main route still ends wires
-on pins away from their preferred access points, which the ECO lays again
-(4,935 nets in eco-9). Probes drt-1 to drt-3 (`runs/signoff-12.rst`)
-narrowed the cause to wires that land on the M2 bars of scan flops where
-the pin has no access point; probe drt-4 kept ten access points a pin in
-the main route and the ECO, and its ECO routed clean without laying
-those nets again. That change is on the local branch `drt-access`, not
-on main, until a `make signoff` of it passes. The release notes (`doc/release_notes.rst`) list
-the view limits. The commits after `fa98038` change records and documents
-only.
+Against release 1.0 (signoff-12), the main route and the ECO keep at
+least ten access points a pin, so the ECO's router no longer stops on a
+pin without one (DRT-1231) and the ECO no longer lays about 4,900 nets
+again (659 nets rerouted in eco-10, against 5,529 in eco-9); and the
+views write SPEF for each corner. Horsham-SRDE release notes, 1.1,
+section 5, list the view limits. The commits after
+`8d14d34` change records and documents only.
 
-![final srde, swap-6 layout of run signoff-12](runs/images/signoff-12.png)
+![final srde, swap-7 layout of run signoff-13](runs/images/signoff-13.png)
 
 ## Targets and results
 
@@ -45,27 +42,27 @@ measured figure and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +22.4 ps (func SS), extracted parasitics | signoff-12 |
-| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +12.0 ps (func and scan_shift FF) | signoff-12 |
-| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +48.9 ps at SS; inputs setup +39.4 ps at SS, hold +23.4 ps at FF | signoff-12 (`make port-report` for the inputs) |
+| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +26.6 ps (func SS), extracted parasitics | signoff-13 |
+| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +12.0 ps (func and scan_shift FF) | signoff-13 |
+| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +48.8 ps at SS; inputs setup +37.5 ps at SS, hold +23.2 ps at FF | signoff-13 (`make port-report` for the inputs) |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,557 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
 | Jacobi step span | 70 cycles | 64 | bench `workload` (STEP_MAX) |
-| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,945 cells after synthesis, 110,550 in the final layout (the specification, section 14, gives the reasons by unit) | signoff-12 |
-| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.56% | signoff-12 (own final floorplan check passes too) |
-| SLVT share | 28% of cells | 0.13% (146 of 110,550) | signoff-12 (own final floorplan check) |
-| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-12 (`coverage`) |
-| Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-12 (`mutants`) |
-| Clock insertion and skew | 350 ps, 80 ps | core_clk 206.4 to 253.8 ps, skew 47.4 ps; axi_clk 222.7 to 232.7 ps, skew 10.0 ps, at SS | signoff-12 (own clock report, every corner and mode) |
-| Clock slew | 60 ps | 55.0 ps worst at SS, 45.7 ps at FF, 0 pins over in either mode | signoff-12 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 | signoff-12 (own layer report) |
-| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 113.6 ps | signoff-12 |
-| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-12 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-12 |
-| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-12 |
-| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-12 (scan flush) |
-| Reset | no control output unknown | every control output known over 206 cycles | signoff-12 (four-state reset check) |
+| Size | about 50,000 cells in the requirement, 100,000 planned after the first synthesis | 101,945 cells after synthesis, 110,579 in the final layout (the specification, section 14, gives the reasons by unit) | signoff-13 |
+| Outline | 240.41 x 171.72 um (41,300 um2 at most), 52% | 240.408 x 171.720 um die, 41,283 um2, 52.57% | signoff-13 (own final floorplan check passes too) |
+| SLVT share | 28% of cells | 0.13% (145 of 110,579) | signoff-13 (own final floorplan check) |
+| Coverage, lines and branches | 90% | 99.2%, 97.7% | signoff-13 (`coverage`) |
+| Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-13 (`mutants`) |
+| Clock insertion and skew | 350 ps, 80 ps | core_clk 206.5 to 253.8 ps, skew 47.3 ps; axi_clk 223.3 to 232.9 ps, skew 9.7 ps, at SS | signoff-13 (own clock report, every corner and mode) |
+| Clock slew | 60 ps | 54.9 ps worst at SS, 45.5 ps at FF, 0 pins over in either mode | signoff-13 (own clock report) |
+| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12 | signoff-13 (own layer report) |
+| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps | signoff-13 |
+| Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-13 |
+| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-13 |
+| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-13 |
+| Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-13 (scan flush) |
+| Reset | no control output unknown | every control output known over 206 cycles | signoff-13 (four-state reset check) |
 
 ## RTL freeze
 
@@ -109,7 +106,7 @@ command. Only its SIGNOFF PASS counts as signed off.
     make grt route        # global route with repair, the trunk stage, detailed route (about 11, 12 and 28 min)
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 33 min)
     make final ECO=0      # the same from the routed database, without the ECO
-    make signoff          # every stage from a clean checkout, then signoff --record and the own checks (signoff-12: 2 h 56 min in all, 31 min of it for signoff)
+    make signoff          # every stage from a clean checkout, then signoff --record and the own checks (signoff-13: 4 h 6 min in all, 37 min of it for signoff)
     make release          # the release bars on the layout that make signoff built, once its record is committed
     make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
     make ci               # what CI runs
@@ -120,7 +117,14 @@ fixed thread count. The times above are those of run signoff-12 at 14
 threads on this machine's 15 cores: synthesis 361 s, placement 2,091 s,
 clock tree 422 s, global route 665 s, trunk stage 704 s, detailed route
 1,699 s, ECO 1,073 s, views 10.5 min, `signoff` 31 min and the own checks
-11 min. A probe at 8 threads ran beside its first 45 minutes. Two runs of
+11 min. Run signoff-13, with ten access points a pin in the route and
+the ECO, took 4 h 6 min: synthesis 439 s, placement 2,523 s, clock tree
+564 s, global route 947 s, trunk stage 1,200 s, detailed route 2,942 s,
+ECO 1,459 s, views 15 min, `signoff` 37 min and the own checks 16 min.
+Its pin access took about 6 minutes more in each of the two router
+sessions; the other stages were 20% to 70% slower than signoff-12's with
+the same inputs and nothing else running after its first 41 minutes, for
+a reason not found. Two runs of
 the same commit at 14 threads gave the same netlist but not the same
 placement database (signoff-11 and signoff-12), so figures move by a few
 picoseconds between runs; the route stage gave the same database at 8
