@@ -32,9 +32,10 @@ a link to an empty folder, then a plain ``make signoff`` (the default
 for ``signoff``. It started at 23:46 and ended at 03:52:15, 4 h 6 min in
 all. Beside it ran the view script's trial above (23:46 to 00:05, one
 thread at the lowest priority) and a CI rehearsal of the same commit
-(00:07 to 00:27, lowest priority). The stages took longer than
-signoff-12's throughout, by 20% to 70%, also after 00:27 with nothing
-else running; the reason was not found. The figures up to the trunk
+(00:07 to 00:27, lowest priority), and release-3 (below) beside its own
+checks from 03:40. The stages took longer than signoff-12's throughout,
+by 20% to 70%, also from 00:27 to 03:40 with nothing else running; the
+reason was not found. The figures up to the trunk
 stage are those of signoff-12, and the route's markers by pass are those
 of probe drt-4.
 
@@ -138,7 +139,8 @@ DRT-1231 at the main route
 Up to signoff-12 the main route landed wires on the M2 bars of scan
 flops (SE and SI) where the pin had no access point, and the ECO's router
 stopped with DRT-1231 on such a pin unless the ECO laid those nets again
-(records signoff-9 to signoff-12, probes drt-1 to drt-4). With ten
+(eco-1 and eco-2, probes drt-2 and drt-3; probe drt-4 in record
+signoff-12 ran the change below). With ten
 access points a pin in the main route, the router found 13,434 valid via
 access points against 10,450, and the ECO of signoff-13 routed 659 nets
 in one attempt without a stop, leaving the 4,951 nets that its procedure
@@ -146,7 +148,8 @@ still counts as routed. The count stays near signoff-12's (4,935 after
 the ECO's repair), since the procedure measures from the preferred access
 point alone: a wire may now end at one of the other access points, which
 cannot be read from Tcl or Python in this installation. The cost is about
-6 minutes more of pin access in each of the two router sessions. The
+6 minutes more of pin access in each of the two router sessions (9.3
+against 3.1 min in the route, 9.2 against 3.6 min in the ECO). The
 stops are kept away at their cause, the missing access points, rather
 than worked round in the ECO; the Makefile's second attempt of the ECO
 on a stop stays, and did not run.

@@ -123,8 +123,8 @@ the ECO, took 4 h 6 min: synthesis 439 s, placement 2,523 s, clock tree
 ECO 1,459 s, views 15 min, `signoff` 37 min and the own checks 16 min.
 Its pin access took about 6 minutes more in each of the two router
 sessions; the other stages were 20% to 70% slower than signoff-12's with
-the same inputs and nothing else running after its first 41 minutes, for
-a reason not found. Two runs of
+the same inputs, also while nothing else ran (00:27 to 03:40), for a
+reason not found. Two runs of
 the same commit at 14 threads gave the same netlist but not the same
 placement database (signoff-11 and signoff-12), so figures move by a few
 picoseconds between runs; the route stage gave the same database at 8
