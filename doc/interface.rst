@@ -228,12 +228,17 @@ Address  Name            Access  Reset       Content
 0x20     UNRESOLVED      RO      0           result beats accepted with the unresolved flag
 0x24     STEP_MAX        RO      0           longest Jacobi step span in core cycles
 0x28     STRAY_BEATS     RO      0           stray beats discarded
+0x2C     QUEUE_PEAK      RO      0           bits 6:0, largest queue fill, from release 1.2
 =======  ==============  ======  ==========  ==============================================
+
+Release 1.1 has no QUEUE_PEAK, and there 0x2C reads 0 as an unlisted address.
+Addresses from 0x30 up are unlisted in every release.
 
 4.2 Fields
 ----------
 
-Writing 1 to CONTROL bit 0 (CLEAR) clears all counters and STEP_MAX. The bit
+Writing 1 to CONTROL bit 0 (CLEAR) clears all counters, STEP_MAX and
+QUEUE_PEAK. The bit
 is self-clearing and reads 0, and bits 31:1 of CONTROL read 0. A CLEAR
 crosses to the core by toggle. A read that starts after its write response
 returns only what was counted since the clear. A CLEAR that was written
@@ -256,9 +261,10 @@ Bits   Field          Content
 31:10  reserved       0
 =====  =============  ==================================
 
-The counters are 32 bits wide and wrap. They and STEP_MAX are kept in the
-core domain, cleared by the core reset and by CLEAR, and read over the
-synchronous crossing. Their events are listed below.
+The counters are 32 bits wide and wrap. They, STEP_MAX and QUEUE_PEAK are
+kept in the core domain, updated in every core cycle, cleared by the core
+reset and by CLEAR, and read over the synchronous crossing. ``aresetn`` alone
+leaves them as they are. Their events are listed below.
 
 ==============  ===================================================
 Register        Counts or holds
@@ -269,7 +275,16 @@ FRAMING_ERRORS  cells flagged, once each
 UNRESOLVED      result beats accepted with bit 114 set
 STEP_MAX        the largest step span since the core reset or CLEAR
 STRAY_BEATS     stray beats taken and discarded
+QUEUE_PEAK      the largest queue fill since the core reset or CLEAR
 ==============  ===================================================
+
+QUEUE_PEAK bits 6:0 hold the largest value of the STATUS queue fill seen in
+any core cycle since the core reset or the last CLEAR, 0 to 64, and bits 31:7
+read 0. It takes the fill of a cycle at the next core edge, so it never reads
+less than a fill that STATUS returned before it without a CLEAR between. A
+queue that fills under backpressure reads 64. After a CLEAR it holds the
+largest fill from the core cycle after the clear on, which is the fill at that
+time if the queue is not empty.
 
 4.3 Access
 ----------
@@ -302,7 +317,11 @@ below. Where the outcome is free, the testbench accepts either.
    * - Counters, STEP_MAX
      - CLEAR and an increment or update in the same core cycle
      - The clear wins, and the register reads 0 afterwards.
-   * - Counters, STATUS
+   * - QUEUE_PEAK
+     - CLEAR and a rise of the fill in the same core cycle
+     - The clear wins for that cycle. From the next cycle the register takes
+       the fill again, so the rise shows if the fill stays above 0.
+   * - Counters, STATUS, QUEUE_PEAK
      - AXI read and a core update near the same edge
      - Free. The read returns the value before or after the update.
    * - Any register
@@ -352,7 +371,7 @@ asserted, both columns apply.
      - ``snap_ready`` and ``res_valid`` are 0 and no beat is taken. Cells in
        the queue and pipeline are dropped without a result. STATUS reads core
        in reset 1 from the synchronizer output on. Once the logic is in
-       reset, the counters and STEP_MAX read 0 and STATUS reads fill 0 and
+       reset, the counters, STEP_MAX and QUEUE_PEAK read 0 and STATUS reads fill 0 and
        busy 0. The AXI port serves reads and writes, and configuration writes take
        effect.
      - The queue is empty and the next result carries sequence number 0.
@@ -362,7 +381,8 @@ asserted, both columns apply.
      - The AXI ready and valid outputs are 0 and no transfer is taken. A
        transaction in progress is dropped without a response. The snapshot
        and result ports work on, cells in flight finish with the
-       configuration they sampled, and the counters keep counting.
+       configuration they sampled, the counters keep counting and
+       QUEUE_PEAK keeps its value and its updates.
      - All registers hold their reset values. A cell entering the Jacobi
        stage samples NOISE_FLOOR 0 and MAX_SOURCES 2.
 

@@ -441,13 +441,13 @@ The effect of each reset alone is listed below.
      - Kept
    * - ``rst_n`` alone
      - queue, pipeline and cells in flight (no result), counters, STEP_MAX,
-       sequence number
+       QUEUE_PEAK (from release 1.2), sequence number
      - AXI registers, so configuration is intact, and AXI service
    * - ``aresetn`` alone
      - AXI registers to their reset values, AXI channels to idle, a
        transaction in progress
      - cells in flight, which finish with the configuration they sampled,
-       and counters
+       counters, and QUEUE_PEAK (from release 1.2)
 
 Beats of a cell that a core reset interrupted and that arrive after it
 without ``snap_first`` are stray beats. A cell that enters stage C during or
@@ -869,6 +869,11 @@ synchronizer (sections 9.2 and 13.2), for the miss of ``snap_ready``
 counted from the clock pin on the layout of run signoff-5 (-224.2 ps) and
 the limits that count the snapshot port from the pin.
 
+Release 1.1 was signed off on that RTL and handed over. Release 1.2 adds one
+register as a functional ECO on the routed database of release 1.1, so the
+frozen RTL, testbench, model, constraints and flow stay as they are and
+still rebuild the 1.1 database (section 17).
+
 16 Verification plan
 ====================
 
@@ -902,6 +907,19 @@ Run                Checks
 ``bank_conflict``  back-to-back short cells against front-end reads of one bank
 =================  ===================================================================
 
+From release 1.2 the runs also read QUEUE_PEAK where it moves, as listed
+below.
+
+=================  ===================================================================
+Run                QUEUE_PEAK check
+=================  ===================================================================
+``workload``       the peak agrees with the largest fill that the testbench saw
+``backpressure``   64 once the queue has filled
+``crossing``       a CLEAR in the same core cycle as a rise of the fill
+``core_reset``     0 after the core reset and after a CLEAR with the queue empty
+``axi_reset``      unchanged across ``aresetn`` alone
+=================  ===================================================================
+
 The figures ``cycles_per_cell``, ``latency_cycles`` and ``step_cycles`` are
 held to 3,000, 5,400 and 70 cycles.
 
@@ -915,3 +933,41 @@ four-state simulation in which no control output is unknown after reset, the
 clock-layer report, and the clock slew at each pin of the tree. The design
 is signed off only when one full run passes at every level and those scripts
 pass.
+
+17 Release 1.2
+==============
+
+17.1 Change
+-----------
+
+Release 1.2 adds QUEUE_PEAK at 0x2C (Horsham-SRDE interface, sections 4 and
+5). The system sets the CFAR thresholds of each range line against the
+64-slot queue, and the register tells how close a burst came to filling it.
+In ``core_stats`` a 7-bit register beside STEP_MAX takes the larger of its
+value and the queue fill in every core cycle. The core reset and CLEAR set
+it to 0, and a CLEAR wins over an update in the same cycle. ``axi_regs``
+returns it at word 0x0B over the synchronous crossing that the counters use.
+Nothing else changes.
+
+17.2 Method
+-----------
+
+The change is a patch in ``eco/`` that make applies to a copy of the RTL,
+testbench and tests under ``build/``. The copy is synthesized with the
+frozen flow's settings. The ECO script reads the final database of release
+1.1 and its parasitics at each corner. It copies the fan-in cones of the new
+and changed registers from the new netlist into the database by name and
+removes the gates that no longer drive anything. The new flip-flops are scan
+flip-flops on the nearest ``core_clk`` leaf, stitched into the ``core_clk``
+chain that passes nearest ``core_stats``. Only new and resized cells are
+placed, in the free sites nearest their pins, with every other instance
+locked. Only the nets that the change touches are routed again. Timing and
+hold are repaired on the change alone, and fill, the GDS and the hand-off
+views are written again.
+
+The ECO has its own sign-off configuration with the same limits. Its frozen
+table holds every instance's place and every net's wiring of release 1.1,
+except the cells and nets that the ECO lists. Its own targets are setup met
+and hold of at least 5 ps in both modes, and no instance outside the change
+moved.
+
