@@ -192,6 +192,122 @@ final:
 	    $(call stamp,views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(STAGES)/6_final.odb $(STAGE_COMMON)); \
 	fi
 
+# ── Release 1.2: QUEUE_PEAK ECO ───────────────────────────────────────
+
+# The frozen design above still builds the 1.1 database. The change is
+# eco/queue_peak.patch, applied to a copy under build/queue_peak, and a
+# scripted ECO on the 1.1 final database: the new registers' cones are
+# copied from the copy's netlist, placed beside core_stats and axi_regs,
+# routed, repaired, filled and written out with fresh views.
+QP         := $(BUILD)/queue_peak
+QP_PATCH   := eco/queue_peak.patch
+QP_RESULTS := $(QP)/synth/results/asap7/srde/base
+QP_NETLIST := $(QP_RESULTS)/1_2_yosys.v
+QP_STAGES  := $(QP)/stages
+QP_CONFIG  := signoff/srde_queue_peak.toml
+QP_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(QP)/design.json"))["files"]))')
+QP_CONES    = --unit registers --unit statistics --register 'statistics/fill_peak\[[0-6]\]\$$.*' --register 'registers/axi_rdata\[[0-6]\]\$$.*'
+QP_TREE_INPUTS = $(QP_PATCH) eco/tree.sh design.json $(RTL_FILES) tb/srde_tb.sv tests/reset_x_tb.sv $(wildcard model/srde_model/*.py)
+
+# $(call qp_stage,NAME,SCRIPT,INPUTS,OUTPUT)
+define qp_stage
+@if $(call fresh,qp_$(1),$(2) $(3) $(STAGE_COMMON),$(4)); then \
+    echo "eco $(1): inputs unchanged, keeping $(4)"; \
+else \
+    rm -f $(STAMPS)/qp_$(1) $(4); \
+    mkdir -p $(QP_STAGES) $(QP)/logs $(QP)/reports; \
+    start=$$(date +%s); \
+    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(QP)/logs/$(1).log $(2); \
+    test -e $(4) || { echo "eco $(1): $(2) wrote no $(4)" >&2; exit 1; }; \
+    echo "eco $(1): $$(( $$(date +%s) - start )) s"; \
+    $(call stamp,qp_$(1),$(2) $(3) $(STAGE_COMMON)); \
+fi
+endef
+
+.PHONY: eco-tree eco-synth eco-cones eco-layout eco-repair eco-final eco-frozen eco-bench
+eco-tree:
+	@if $(call fresh,qp_tree,$(QP_TREE_INPUTS),$(QP)/design.json); then \
+	    echo "eco tree: inputs unchanged, keeping $(QP)/tree"; \
+	else \
+	    rm -f $(STAMPS)/qp_tree; \
+	    eco/tree.sh $(QP_PATCH) $(QP); \
+	    $(call stamp,qp_tree,$(QP_TREE_INPUTS)); \
+	fi
+
+# The copy is synthesized with the frozen flow's settings.
+eco-synth: eco-tree kit
+	@if $(call fresh,qp_synth,$(QP)/design.json $(QP_FILES) flow/config.mk flow/synth_names.tcl constraints/func.sdc $(KIT)/grade.mk,$(QP_NETLIST)); then \
+	    echo "eco synth: inputs unchanged, keeping $(QP_NETLIST)"; \
+	else \
+	    rm -f $(STAMPS)/qp_synth $(QP_RESULTS)/1_* $(QP_RESULTS)/clock_period.txt; \
+	    start=$$(date +%s); \
+	    $(ORFS) WORK_HOME=$(CURDIR)/$(QP)/synth VERILOG_FILES="$(addprefix $(CURDIR)/,$(filter-out models/%,$(QP_FILES)))" synth; \
+	    echo "eco synth: $$(( $$(date +%s) - start )) s"; \
+	    $(call stamp,qp_synth,$(QP)/design.json $(QP_FILES) flow/config.mk flow/synth_names.tcl constraints/func.sdc $(KIT)/grade.mk); \
+	fi
+
+# The new netlist is flattened with the database's hierarchy divider,
+# and the cones of the new and changed registers are traced in it.
+eco-cones: synth eco-synth
+	@if $(call fresh,qp_cones,$(NETLIST) $(QP_NETLIST) eco/cones.py Makefile,$(QP)/cones.json); then \
+	    echo "eco cones: inputs unchanged, keeping $(QP)/cones.json"; \
+	else \
+	    rm -f $(STAMPS)/qp_cones $(QP)/cones.json; \
+	    source <(sed -n 's/^\(GRADE_[A-Z_]*\) *= *\(.*\)/\1="\2"/p' $(KIT)/grade.mk); \
+	    yosys -q -l $(QP)/logs/flatten.log -p "$$(for lib in $$GRADE_SLOW_LIBS; do echo "read_liberty -lib $$lib;"; done) \
+	        read_verilog $(QP_NETLIST); hierarchy -top srde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
+	        write_json $(QP)/netlist.json"; \
+	    $(PYTHON) eco/cones.py $(QP)/netlist.json $(QP_CONES) --frozen $(NETLIST) --changed $(QP_NETLIST) --out $(QP)/cones.json; \
+	    $(call stamp,qp_cones,$(NETLIST) $(QP_NETLIST) eco/cones.py Makefile); \
+	fi
+
+# A detailed route that stops on a pin without an access point (DRT-1231)
+# is run again in a fresh session, which routes that pin's net again too
+# (eco/layout.tcl keeps the pins in reports/access.txt).
+QP_LAYOUT_INPUTS = eco/layout.tcl eco/access_pins.txt $(QP)/cones.json $(STAGES)/6_final.odb $(WORK)/views/srde_slow.spef $(WORK)/views/srde_fast.spef $(STAGE_COMMON)
+
+eco-layout: final eco-cones
+	@if $(call fresh,qp_layout,$(QP_LAYOUT_INPUTS),$(QP_STAGES)/7_1_route.odb); then \
+	    echo "eco layout: inputs unchanged, keeping $(QP_STAGES)/7_1_route.odb"; \
+	else \
+	    rm -f $(STAMPS)/qp_layout $(QP_STAGES)/7_1_route.odb $(QP)/reports/access.txt; \
+	    mkdir -p $(QP_STAGES) $(QP)/logs $(QP)/reports; \
+	    start=$$(date +%s); \
+	    for attempt in 1 2 3; do \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(QP)/logs/layout_$$attempt.log eco/layout.tcl && break; \
+	        grep -q "FLW-0964" $(QP)/logs/layout_$$attempt.log || break; \
+	        echo "eco layout: attempt $$attempt stopped on pins without access points, running again"; \
+	    done; \
+	    test -e $(QP_STAGES)/7_1_route.odb || { echo "eco layout: eco/layout.tcl wrote no $(QP_STAGES)/7_1_route.odb" >&2; exit 1; }; \
+	    echo "eco layout: $$(( $$(date +%s) - start )) s"; \
+	    $(call stamp,qp_layout,$(QP_LAYOUT_INPUTS)); \
+	fi
+
+eco-repair: eco-layout
+	$(call qp_stage,extract,eco/extract.tcl,$(QP_STAGES)/7_1_route.odb,$(QP_STAGES)/7_1_route.spef)
+	$(call qp_stage,repair,eco/repair.tcl,$(QP)/reports/cells.txt $(QP_STAGES)/7_1_route.odb $(QP_STAGES)/7_1_route.spef,$(QP_STAGES)/7_2_repair.odb)
+
+eco-final: eco-repair
+	$(call qp_stage,final,eco/final.tcl,$(QP_STAGES)/7_2_repair.odb,$(QP_STAGES)/7_final.odb)
+	@if $(call fresh,qp_views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(QP_STAGES)/7_final.odb $(STAGE_COMMON),$(QP_STAGES)/7_final.gds); then \
+	    echo "eco views: inputs unchanged, keeping $(QP_STAGES)/7_final.gds"; \
+	else \
+	    rm -f $(STAMPS)/qp_views $(QP_STAGES)/7_final.gds; \
+	    VIEW_DB=$(QP_STAGES)/7_final.odb VIEW_OUT=$(QP)/views VIEW_LOGS=$(QP)/logs scripts/write_views.sh; \
+	    $(call stamp,qp_views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(QP_STAGES)/7_final.odb $(STAGE_COMMON)); \
+	fi
+
+# The frozen table of the ECO's sign-off lists the ECO's own cells and
+# nets. It is written from the lists of the run named by RUN and then
+# committed, so that make signoff holds a rebuilt ECO to it.
+RUN ?= unnamed
+eco-frozen:
+	$(PYTHON) eco/frozen.py $(QP)/reports --run $(RUN) --out signoff/srde_queue_peak_frozen.toml
+
+# The patch keeps applying and its bench keeps passing: CI runs this.
+eco-bench: eco-tree
+	$(SIGNOFF) run $(QP_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/queue_peak_ci
+
 # ── Checks ────────────────────────────────────────────────────────────
 
 .PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x port-report clock-report clock-layers-routed clock-layers check-final scan-flush signoff
@@ -211,9 +327,14 @@ check-gpl: gpl
 	$(PYTHON) scripts/check_floorplan.py $(STAGES)/3_1_global_place.odb
 
 # Clock slew at every clock pin, insertion and skew, at each corner and
-# mode, on the final database with its extracted parasitics.
+# mode, on the final database with its extracted parasitics. The own
+# checks read the databases, views and design named here, which the
+# ECO's checks point at its own.
 CLOCK_DB   ?= $(STAGES)/6_final.odb
 CLOCK_SPEF ?= $(WORK)/views/srde_slow.spef
+ROUTED_DB  ?= $(STAGES)/5_2_route.odb
+VIEWS      ?= $(WORK)/views
+RESET_X    ?= $(BUILD)/reset_x design.json tests/reset_x_tb.sv
 # Every corner and mode is reported, and the target fails at the end if
 # any of them missed.
 clock-report:
@@ -238,19 +359,19 @@ port-report:
 # Trunk layers on the routed database and again on the final one, since
 # the ECO's router can lay trunk nets again.
 clock-layers-routed:
-	$(PYTHON) scripts/clock_layers.py $(STAGES)/5_2_route.odb
+	$(PYTHON) scripts/clock_layers.py $(ROUTED_DB)
 
 clock-layers:
-	$(PYTHON) scripts/clock_layers.py $(STAGES)/6_final.odb
+	$(PYTHON) scripts/clock_layers.py $(CLOCK_DB)
 
 check-final:
-	$(PYTHON) scripts/check_floorplan.py --final $(STAGES)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py --final $(CLOCK_DB)
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py $(WORK)/views/srde.v
+	$(PYTHON) scripts/scan_flush.py $(VIEWS)/srde.v --work $(dir $(VIEWS))scan_flush
 
 reset-x:
-	scripts/reset_x_check.sh $(BUILD)/reset_x
+	scripts/reset_x_check.sh $(RESET_X)
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -260,21 +381,35 @@ model-test:
 script-test:
 	$(PYTHON) -m pytest -q tests/test_check_pins.py
 
-# The whole sign-off on the final layout, then the project's own checks.
-# Every check runs even when one before it fails, and the target fails
-# if any did. SIGNOFF_FLAGS go to signoff run (default --record).
-SIGNOFF_FLAGS ?= --record
+# The whole sign-off of release 1.1 and of the ECO, side by side, then
+# the project's own checks on both layouts. Every check runs even when
+# one before it fails, and the target fails if any did. Release 1.1 is
+# held to its recorded figures (no --record), and the ECO records its
+# own rows under its configuration's name.
+SIGNOFF_FLAGS    ?=
+QP_SIGNOFF_FLAGS ?= --record
+QP_SIGNOFF_CORES ?= 8
 OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x
+QP_OWN = CLOCK_DB=$(QP_STAGES)/7_final.odb CLOCK_SPEF=$(QP)/views/srde_slow.spef \
+         ROUTED_DB=$(QP_STAGES)/7_1_route.odb VIEWS=$(QP)/views \
+         RESET_X="$(QP)/reset_x $(QP)/design.json $(QP)/tree/tests/reset_x_tb.sv"
 
-signoff: final
-	@mkdir -p $(SIGNOFF_OUT)/own
+signoff: final eco-final
+	@mkdir -p $(SIGNOFF_OUT)/own $(SIGNOFF_OUT)/queue_peak_own
 	@failed=0; \
-	result=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde || result=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde > $(SIGNOFF_OUT)/srde.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(QP_CONFIG) -j $(QP_SIGNOFF_CORES) $(QP_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/queue_peak > $(SIGNOFF_OUT)/queue_peak.log 2>&1 & eco=$$!; \
+	result=0; wait $$base || result=$$?; tail -n 1 $(SIGNOFF_OUT)/srde.log; \
+	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
+	result=0; wait $$eco || result=$$?; tail -n 1 $(SIGNOFF_OUT)/queue_peak.log; \
 	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
 	for check in $(OWN_CHECKS); do \
 	    result=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1 || result=$$?; \
 	    if [ "$$result" = 0 ]; then echo "own: $$check passed"; \
 	    else failed=$$((failed + 1)); echo "own: $$check FAILED (log $(SIGNOFF_OUT)/own/$$check.log)"; fi; \
+	    result=0; $(MAKE) --no-print-directory $$check $(QP_OWN) > $(SIGNOFF_OUT)/queue_peak_own/$$check.log 2>&1 || result=$$?; \
+	    if [ "$$result" = 0 ]; then echo "own, ECO: $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own, ECO: $$check FAILED (log $(SIGNOFF_OUT)/queue_peak_own/$$check.log)"; fi; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test "$$failed" = 0
@@ -290,8 +425,9 @@ release:
 
 # ── Continuous integration ────────────────────────────────────────────
 
-# The testbench checks run beside the flow. The checks on the placed
-# design are counted as failed, unrun, when placement fails.
+# The testbench checks run beside the flow, and so does the ECO's bench
+# on the patched copy. The checks on the placed design are counted as
+# failed, unrun, when placement fails.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
@@ -301,6 +437,7 @@ ci:
 	count() { if [ "$$2" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$1 passed"; \
 	          else failed=$$((failed + 1)); echo "ci: $$1 FAILED (log $(BUILD)/ci/$$1.log)"; fi; }; \
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci > $(BUILD)/ci/signoff.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory eco-bench > $(BUILD)/ci/eco-bench.log 2>&1 & eco=$$!; \
 	status=0; $(MAKE) --no-print-directory gpl > $(BUILD)/ci/gpl.log 2>&1 || status=$$?; count gpl $$status; \
 	for step in early-gpl check-gpl; do \
 	    if [ "$$status" = 0 ]; then \
@@ -315,5 +452,7 @@ ci:
 	result=0; $(MAKE) --no-print-directory reset-x > $(BUILD)/ci/reset-x.log 2>&1 || result=$$?; count reset-x $$result; \
 	result=0; wait $$checks || result=$$?; count signoff $$result; \
 	tail -n 3 $(BUILD)/ci/signoff.log; \
+	result=0; wait $$eco || result=$$?; count eco-bench $$result; \
+	tail -n 1 $(BUILD)/ci/eco-bench.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" = 0

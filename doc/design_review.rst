@@ -371,3 +371,141 @@ below with its reason and the run that measured it.
        file, read by all three corners' sessions
      - Three files in signoff-13, with the same values, since the kit's
        extraction rules hold one set
+
+3 Release 1.2 review
+====================
+
+The QUEUE_PEAK change (specification, section 17) was reviewed before the
+patch and the ECO were written, from the requirements, the specification,
+Horsham-SRDE interface and the change with its patch plan alone. The RTL,
+the sign-off configuration and the ECO scripts were not read for it, and
+nothing was simulated. Its findings are listed below with the fix and the
+run that covers each. Three further cases were worked through and found
+sound: the toggle halves cleared at different edges during a reset, a full
+queue (the fill never exceeds 64, and a 65th first beat waiting in the skid
+register holds no slot), and the crossing of the seven bits, which change
+only at core edges and are sampled at one ``aclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Cones copied by name collide with or miss the database's names,
+       since gate and net names are numbered by synthesis. Read data bits
+       6:0 read the whole mux, the decode and the fill, so a copy rewires
+       about 50 register outputs and loads the roots of buffered trees.
+     - High
+     - New cells and nets take an ``eco_qp`` name in their unit. The cones
+       end at registers, ports and gates of modules whose synthesized text
+       equals the frozen netlist's (checked by ``eco/cones.py``), which the
+       database holds under the same names, and synthesis buffers there are
+       looked through. A new input reads the buffer of its net's tree
+       nearest to it. The read data registers keep their scan wiring, and
+       only their D pins move.
+     - ECO configuration's ``equiv`` and ``gatesim``; ``eco/cones.py``
+       fails when a module outside the listed units differs
+   * - Q2
+     - The change loads old nets, and a repair that may touch only the
+       change cannot mend an old path that it slows.
+     - Medium
+     - Loads go on the nearest buffer of a tree, and the repair holds every
+       other cell and net. The ECO configuration holds setup to 0 and hold
+       to 5 ps on every endpoint, not only the change's.
+     - ECO configuration's ``slack`` and ``goals``
+   * - Q3
+     - Free sites hold fill, so new cells cannot be placed without moving
+       start cells, and a rule that removes cells driving nothing would
+       take taps and fill.
+     - Medium
+     - Fill is removed only in windows of 3 um by three rows around the new
+       cells and laid again after routing, and the frozen table lists it.
+       Dead gates are traced back only from the replaced D nets, and
+       physical cells, registers and macros are never removed.
+     - ECO configuration's ``frozen`` and ``placement``
+   * - Q4
+     - The router can lay again nets that the change did not touch.
+     - Medium
+     - The frozen table compares every net's wiring on M1 to M9 with
+       release 1.1, so any such net fails the check unless it is listed.
+     - ECO configuration's ``frozen``
+   * - Q5
+     - A clock leaf near ``core_stats`` can be over its cluster size once it
+       takes the new registers, which moves the arrival of its flops.
+     - Medium
+     - Each new register takes the nearest leaf of its unit that drives
+       fewer than 24 registers. No clock buffer is added, so no trunk net
+       changes.
+     - Own clock report and clock-layer report on the ECO's databases
+   * - Q6
+     - Seven scan flops lengthen a chain and invert its parity, and the
+       documents gave no chain lengths to check against.
+     - Low
+     - The flush traces each chain's length and parity from the netlist.
+       The new flops enter a ``core_clk`` chain ahead of the nearest
+       ``core_stats`` register, and the run record gives the lengths.
+     - Own scan flush on the ECO's netlist
+   * - Q7
+     - Shift paths through the new flops can miss hold, and the repair named
+       no mode.
+     - Medium
+     - The repair mends hold in ``func`` and again with both enables set as
+       in shift.
+     - ECO configuration's ``slack``, both modes
+   * - Q8
+     - A check of a CLEAR against a rise that then holds passes whether the
+       clear wins or not.
+     - Medium
+     - The testbench raises the fill in the clear's own cycle and lowers it
+       in the next, where only a winning clear leaves the old peak.
+     - ``crossing`` run
+   * - Q9
+     - The documents gave no cycle at which the fill changes, so an exact
+       check of the workload's peak could not be written, and a read racing
+       the CLEAR may return 0 with cells queued.
+     - Low
+     - The interface gives bounds: every read returns at least each fill
+       that STATUS returned before it since the last CLEAR or core reset,
+       and at most 64. The testbench checks those bounds and accepts any of
+       the free values for a read not ordered after the CLEAR.
+     - ``workload`` and ``crossing`` runs
+   * - Q10
+     - The interface said that after ``aresetn`` all registers hold their
+       reset values, against the counters and QUEUE_PEAK that it keeps.
+     - Low
+     - Corrected in Horsham-SRDE interface, section 6.1. The ordering row
+       and the fields in section 4.2 are worded more closely too.
+     - None, a document change
+   * - Q11
+     - Resets in mid-traffic: ``aresetn`` with a read of 0x2C outstanding and
+       cells moving, a CLEAR just before an AXI reset, and a core reset with
+       a full queue.
+     - Low
+     - QUEUE_PEAK uses the counters' clear and reset terms, so it acts with
+       them. The testbench reads it across both resets.
+     - ``core_reset`` and ``axi_reset`` runs
+   * - Q12
+     - Before the first core reset the register can hold any 7-bit value.
+     - Low
+     - The interface defines QUEUE_PEAK from the first core reset on, as
+       the counters are. The four-state check reads it after both resets.
+     - Own four-state reset check on the patched RTL
+   * - Q13
+     - The ``axi`` run's check of unlisted addresses could still include
+       0x2C.
+     - Low
+     - 0x2C is a listed address from release 1.2, and 0x30 and above are
+       checked to read 0.
+     - ``axi`` run
+   * - Q14
+     - Software cannot tell release 1.1 from 1.2, since ID is unchanged and
+       0x2C reads 0 in both until a cell arrives.
+     - Low
+     - None in the block, since the change leaves everything else as it
+       was. The integration notes say so.
+     - None

@@ -112,9 +112,11 @@ A beat is taken at every ``clk`` edge at which ``snap_valid`` and
 and ``snap_last`` are read only at a transfer, and the block places no other
 rule on ``snap_valid``.
 ``snap_ready`` is 1 only when the two-entry skid register inside the block can
-take two more beats, so it can fall while ``snap_valid`` is 1 and the beat is
-then held by the sender. It falls when the queue has no free slot and beats
-have filled the skid register. A cell takes a slot at its first beat and
+take every beat that can still arrive, counting a beat that a ready of 1 in
+the cycle before admits. It can therefore fall while ``snap_valid`` is 1, and
+the beat is then held by the sender. While one first beat waits in the skid
+register for a free slot, ``snap_ready`` can still rise for single cycles to
+admit one more beat, and it stays 0 once two beats wait. A cell takes a slot at its first beat and
 frees it when its result beat is accepted, and the queue holds 64 cells.
 
 2.2 Sample packing
@@ -241,8 +243,11 @@ Writing 1 to CONTROL bit 0 (CLEAR) clears all counters, STEP_MAX and
 QUEUE_PEAK. The bit
 is self-clearing and reads 0, and bits 31:1 of CONTROL read 0. A CLEAR
 crosses to the core by toggle. A read that starts after its write response
-returns only what was counted since the clear. A CLEAR that was written
-before the AXI logic entered reset takes effect.
+returns only what was counted since the clear. A CLEAR takes effect when its
+write takes place, one ``aclk`` cycle after the later of its AW and W
+transfers. A CLEAR written before the AXI logic entered reset takes effect.
+One whose write would fall at or after the edge where the AXI logic enters
+reset is dropped with its transaction (section 6.1) and clears nothing.
 
 NOISE_FLOOR holds an eigenvalue code. A source is counted only when the code
 of its eigenvalue is strictly greater. MAX_SOURCES = 1 allows one source, and
@@ -280,11 +285,13 @@ QUEUE_PEAK      the largest queue fill since the core reset or CLEAR
 
 QUEUE_PEAK bits 6:0 hold the largest value of the STATUS queue fill seen in
 any core cycle since the core reset or the last CLEAR, 0 to 64, and bits 31:7
-read 0. It takes the fill of a cycle at the next core edge, so it never reads
-less than a fill that STATUS returned before it without a CLEAR between. A
-queue that fills under backpressure reads 64. After a CLEAR it holds the
-largest fill from the core cycle after the clear on, which is the fill at that
-time if the queue is not empty.
+read 0. It takes the fill of a cycle at the next core edge. A read therefore
+returns at least every fill that STATUS returned before it, unless a CLEAR or
+a core reset came between, and a queue that fills under backpressure reads
+64. The core cycle in which the clear acts sets QUEUE_PEAK to 0, and from
+the next cycle on it takes the fill again, so a read ordered after the
+CLEAR's write response returns the largest fill from that next cycle on. Like
+the counters, QUEUE_PEAK is defined from the first core reset on.
 
 4.3 Access
 ----------
@@ -320,7 +327,8 @@ below. Where the outcome is free, the testbench accepts either.
    * - QUEUE_PEAK
      - CLEAR and a rise of the fill in the same core cycle
      - The clear wins for that cycle. From the next cycle the register takes
-       the fill again, so the rise shows if the fill stays above 0.
+       the fill of that cycle, so the rise shows only if the fill still has
+       that value then.
    * - Counters, STATUS, QUEUE_PEAK
      - AXI read and a core update near the same edge
      - Free. The read returns the value before or after the update.
@@ -383,8 +391,9 @@ asserted, both columns apply.
        and result ports work on, cells in flight finish with the
        configuration they sampled, the counters keep counting and
        QUEUE_PEAK keeps its value and its updates.
-     - All registers hold their reset values. A cell entering the Jacobi
-       stage samples NOISE_FLOOR 0 and MAX_SOURCES 2.
+     - CONTROL, NOISE_FLOOR and MAX_SOURCES hold their reset values, and the
+       counters, STEP_MAX and QUEUE_PEAK keep theirs. A cell entering the
+       Jacobi stage samples NOISE_FLOOR 0 and MAX_SOURCES 2.
 
 After a release the handshake outputs rise once the synchronizer and the
 register stage behind it have released. A request held from the first cycle

@@ -121,7 +121,10 @@ beats past the stored last beat.
 one cycle late. A two-entry skid register between the input register and the
 queue holds the beat that arrives while ``snap_ready`` falls. It also holds
 the first beat of a new cell when no slot is free, until a slot is freed.
-``snap_ready`` is high only when the skid register can take two more beats.
+``snap_ready`` is high only when the skid register can take every beat that
+can still arrive, counting a beat that a high ready in the cycle before
+admits. While one first beat waits for a slot it can rise for single cycles
+to admit one more beat, and it stays low once two beats wait.
 
 Writes have priority over front-end reads of the same bank. A read request is
 held until the bank grants it, and the front end stalls until the data is

@@ -22,11 +22,12 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set margin 3.0
-gui::fit
-save_image -width {width} -area [list \\
+set area [list \\
   [expr {{[$die xMin] / double($units) - $margin}}] [expr {{[$die yMin] / double($units) - $margin}}] \\
-  [expr {{[$die xMax] / double($units) + $margin}}] [expr {{[$die yMax] / double($units) + $margin}}]] \\
-  {picture}
+  [expr {{[$die xMax] / double($units) + $margin}}] [expr {{[$die yMax] / double($units) + $margin}}]]
+{highlight}
+gui::fit
+save_image -width {width} -area $area {picture}
 exit
 """
 
@@ -37,6 +38,11 @@ def main():
     parser.add_argument("picture", nargs="?", default="build/srde/reports/layout.png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--names", action="store_true", help="label the instances")
+    parser.add_argument("--highlight", metavar="FILE",
+                        help="lines 'inst NAME' or 'net NAME', drawn in highlight groups 0 and 1")
+    parser.add_argument("--no-wires", action="store_true", help="hide the signal and clock wiring")
+    parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the window drawn, in um, in place of the die")
     args = parser.parse_args()
 
     database = Path(args.database).resolve()
@@ -50,9 +56,25 @@ def main():
     # Display controls only act in a GUI session, which Qt's offscreen
     # platform runs without a display.
     environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
+    highlight = []
+    if args.no_wires:
+        highlight.append('gui::set_display_controls "Nets/Signal" visible false')
+        highlight.append('gui::set_display_controls "Nets/Clock" visible false')
+    if args.area:
+        highlight.append("set area {%s}" % " ".join(str(value) for value in args.area))
+    if args.highlight:
+        for line in Path(args.highlight).read_text().splitlines():
+            kind, _, name = line.strip().partition(" ")
+            if kind == "inst":
+                highlight.append("gui::highlight_inst {%s} 0" % name)
+            elif kind == "net":
+                highlight.append("gui::highlight_net {%s} 1" % name)
+            elif line.strip():
+                print(f"layout_picture: unread line in {args.highlight}: {line}", file=sys.stderr)
+                return 1
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(SCRIPT.format(database=database, picture=picture, width=args.width,
-                                   names="true" if args.names else "false"))
+                                   names="true" if args.names else "false", highlight="\n".join(highlight)))
     try:
         result = subprocess.run(["openroad", "-gui", "-no_init", "-threads", "4", script.name],
                                 env=environment, capture_output=True, text=True)

@@ -7,6 +7,8 @@ set -uo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 work="${1:-$root/build/reset_x}"
+design="${2:-design.json}"
+bench="${3:-tests/reset_x_tb.sv}"
 
 fail() {
   echo "reset_x_check: FAIL, $*"
@@ -19,11 +21,11 @@ for tool in iverilog vvp python3; do
 done
 
 # Sources
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL files"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/$design")
+[ "${#rtl[@]}" -gt 0 ] || fail "$design lists no RTL files"
 
 sources=()
-for file in "${rtl[@]}" models/fakeram_256x64.sv models/fakeram7_64x28.sv tests/reset_x_tb.sv; do
+for file in "${rtl[@]}" models/fakeram_256x64.sv models/fakeram7_64x28.sv "$bench"; do
   [ -f "$root/$file" ] || fail "missing source $file"
   sources+=("$root/$file")
 done
