@@ -296,6 +296,8 @@ eco-final: eco-repair
 	    VIEW_DB=$(QP_STAGES)/7_final.odb VIEW_OUT=$(QP)/views VIEW_LOGS=$(QP)/logs scripts/write_views.sh; \
 	    $(call stamp,qp_views,flow/views.tcl scripts/write_views.sh scripts/stream_gds.sh scripts/check_pins.py doc/pin_table.inc $(QP_STAGES)/7_final.odb $(STAGE_COMMON)); \
 	fi
+	$(PYTHON) eco/wiring.py $(STAGES)/6_final.def $(QP_STAGES)/7_final.def --out $(QP)/reports/wiring.txt \
+	    --listed $(QP)/reports/nets.txt $(QP)/reports/repair_nets.txt $(QP)/reports/removed_nets.txt
 
 # The frozen table of the ECO's sign-off lists the ECO's own cells and
 # nets. It is written from the lists of the run named by RUN and then

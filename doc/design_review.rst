@@ -384,7 +384,9 @@ run that covers each. Three further cases were worked through and found
 sound: the toggle halves cleared at different edges during a reset, a full
 queue (the fill never exceeds 64, and a 65th first beat waiting in the skid
 register holds no slot), and the crossing of the seven bits, which change
-only at core edges and are sampled at one ``aclk`` edge.
+only at core edges and are sampled at one ``aclk`` edge. Rows Q15 and Q16
+come from checks that the review asked for, which failed on behaviour of
+the frozen RTL that the documents had stated loosely.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +463,13 @@ only at core edges and are sampled at one ``aclk`` edge.
      - A check of a CLEAR against a rise that then holds passes whether the
        clear wins or not.
      - Medium
-     - The testbench raises the fill in the clear's own cycle and lowers it
-       in the next, where only a winning clear leaves the old peak.
-     - ``crossing`` run
+     - No port-level check was found. The priority shows only when the fill
+       rises for exactly the clear's core cycle and falls in the next, and
+       the documents give no port timing to aim at that. The ``crossing``
+       run sweeps a first beat over twelve core cycles around a CLEAR and
+       checks that the rise then shows.
+     - Not covered: a scratch copy in which the update wins passed every
+       run, and stays listed as a weakness of the testbench
    * - Q9
      - The documents gave no cycle at which the fill changes, so an exact
        check of the workload's peak could not be written, and a read racing
@@ -471,9 +477,11 @@ only at core edges and are sampled at one ``aclk`` edge.
      - Low
      - The interface gives bounds: every read returns at least each fill
        that STATUS returned before it since the last CLEAR or core reset,
-       and at most 64. The testbench checks those bounds and accepts any of
-       the free values for a read not ordered after the CLEAR.
-     - ``workload`` and ``crossing`` runs
+       and at most 64. The testbench tracks the fill from the port traffic
+       and checks every read against a window of eight core cycles either
+       way, a margin of its own that the documents do not give.
+     - Every run (``check_counters``); the workload reads 8 against bounds
+       of 8 to 8
    * - Q10
      - The interface said that after ``aresetn`` all registers hold their
        reset values, against the counters and QUEUE_PEAK that it keeps.
@@ -487,8 +495,13 @@ only at core edges and are sampled at one ``aclk`` edge.
        a full queue.
      - Low
      - QUEUE_PEAK uses the counters' clear and reset terms, so it acts with
-       them. The testbench reads it across both resets.
-     - ``core_reset`` and ``axi_reset`` runs
+       them. The testbench writes a CLEAR at each of the last aclk edges
+       before the AXI logic enters reset and checks that CELLS_IN and
+       QUEUE_PEAK are cleared or kept together, resets the AXI side during
+       a read of 0x2C, and resets the core with the queue full and a 65th
+       first beat waiting. A peak update missed during an AXI reset cannot
+       be seen at the ports and is not covered.
+     - ``axi_reset``, ``core_reset`` and ``backpressure`` runs
    * - Q12
      - Before the first core reset the register can hold any 7-bit value.
      - Low
@@ -509,3 +522,27 @@ only at core edges and are sampled at one ``aclk`` edge.
      - None in the block, since the change leaves everything else as it
        was. The integration notes say so.
      - None
+   * - Q15
+     - The new check of a CLEAR before an AXI reset failed on the frozen
+       RTL: a CLEAR whose AW and W transfers complete at the last edge
+       before the AXI logic enters reset clears nothing, against the
+       interface's rule that a CLEAR written before the reset takes effect.
+     - Low
+     - The write takes place one ``aclk`` cycle after its transfers, at the
+       edge where the logic enters reset, so it is dropped with its
+       transaction as section 6.1 of the interface says for any transaction
+       in progress. The interface now says so in section 4.2, and the check
+       follows it. The RTL of release 1.1 is unchanged.
+     - ``axi_reset`` run
+   * - Q16
+     - The new check of ``snap_ready`` at a full queue failed on the frozen
+       RTL: the ready rises for single cycles while one first beat waits in
+       the skid register, against the rule that it is high only when the
+       skid register can take two more beats.
+     - Low
+     - The ready counts a beat that a ready in the cycle before can still
+       admit, so at most one more beat enters and none is lost. The
+       specification, section 3, and the interface, section 2.1, now give
+       that rule, and the check fails only where a beat could be lost. The
+       RTL of release 1.1 is unchanged.
+     - ``backpressure`` run
