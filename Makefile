@@ -385,7 +385,9 @@ script-test:
 
 # The whole sign-off of release 1.1 and of the ECO, side by side, then
 # the project's own checks on both layouts. Every check runs even when
-# one before it fails, and the target fails if any did. Release 1.1 is
+# one before it fails, and the target fails if any did, or if either
+# configuration ends short of SIGNOFF PASS (an open item on the pending
+# list ends SIGNOFF OPEN). Release 1.1 is
 # held to its recorded figures (no --record), and the ECO records its
 # own rows under its configuration's name.
 SIGNOFF_FLAGS    ?=
@@ -402,9 +404,9 @@ signoff: final eco-final
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde > $(SIGNOFF_OUT)/srde.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run $(QP_CONFIG) -j $(QP_SIGNOFF_CORES) $(QP_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/queue_peak > $(SIGNOFF_OUT)/queue_peak.log 2>&1 & eco=$$!; \
 	result=0; wait $$base || result=$$?; tail -n 1 $(SIGNOFF_OUT)/srde.log; \
-	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
+	if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/srde.log; then failed=$$((failed + 1)); fi; \
 	result=0; wait $$eco || result=$$?; tail -n 1 $(SIGNOFF_OUT)/queue_peak.log; \
-	if [ "$$result" != 0 ]; then failed=$$((failed + 1)); fi; \
+	if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/queue_peak.log; then failed=$$((failed + 1)); fi; \
 	for check in $(OWN_CHECKS); do \
 	    result=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1 || result=$$?; \
 	    if [ "$$result" = 0 ]; then echo "own: $$check passed"; \

@@ -227,3 +227,12 @@ SIGNOFF PASS with 28 checks passed, the project's own checks passed on
 the same layout, and nothing is open in ``signoff/pending``. This layout
 is release 1.1 (Horsham-SRDE release notes, 1.1, which also list what
 changed from 1.0); the release bars passed on it (run release-3).
+
+Release 1.2 adds the read-only register QUEUE_PEAK at 0x2C (Horsham-SRDE
+interface, sections 4 and 5) as a functional ECO on this layout. Its
+ports, pins, clocks, port budgets and power are those of release 1.1. ID
+is unchanged, and 0x2C reads 0 in release 1.1 and in 1.2 until a cell has
+arrived, so software cannot tell the two releases apart by reading the
+block and must take the release from the chip's own records. Release 1.2
+is not signed off yet (runs qp-3 and qp-sign-1), so the views above,
+those of release 1.1, remain the hand-off.

@@ -112,3 +112,15 @@ table that the view script checks the abstract and the netlist against.
 - The requirement's estimate of about 50,000 cells stands against
   110,579 in the layout; the specification, section 14, gives the reasons
   by unit.
+
+6 Release 1.2
+=============
+
+Release 1.2 adds the read-only register QUEUE_PEAK at 0x2C, the largest
+queue fill since the core reset or the last CLEAR (Horsham-SRDE
+interface, sections 4 and 5), as a functional ECO on the layout of 1.1
+(specification, section 17). It has not been released: the ECO of run qp-3
+misses the data slew limit on the queue's fill nets, and its sign-off run
+qp-sign-1 did not pass. ``signoff/pending`` lists the misses, and
+``runs/qp-3.rst`` gives the cause and the cure. The views of 1.1 remain
+the hand-off until 1.2 passes.

@@ -968,6 +968,11 @@ locked. Only the nets that the change touches are routed again. Timing and
 hold are repaired on the change alone, and fill, the GDS and the hand-off
 views are written again.
 
+The new registers take the nearest ``core_stats`` clock leaves that
+drive fewer than 24 registers, and enter chain 5 ahead of its nearest
+``core_stats`` register, which takes the chain from 1,582 to 1,589 flops
+(run qp-3). The other chains keep their lengths.
+
 The ECO has its own sign-off configuration with the same limits. Its frozen
 table holds every instance's place and every net's wiring of release 1.1,
 except the cells and nets that the ECO lists. Its own targets are setup met

@@ -4,8 +4,13 @@
 # ──────────────────────────────────────────────────────────────────────
 
 import argparse
+import re
 import sys
 from pathlib import Path
+
+# A point's third value is the wire's extension at that end. Sign-off's
+# frozen check does not count it, so it is left out here too.
+EXTENSION = re.compile(r"\(\s*(\S+)\s+(\S+)\s+\S+\s*\)")
 
 
 def fail(message):
@@ -31,7 +36,8 @@ def nets(path):
                 name = text[2:].split()[0]
                 routing[name] = set()
             elif name is not None and (text.startswith("+ ROUTED") or text.startswith("NEW")):
-                routing[name].add(text.removeprefix("+ ROUTED").removeprefix("NEW").rstrip(" ;"))
+                segment = text.removeprefix("+ ROUTED").removeprefix("NEW").rstrip(" ;")
+                routing[name].add(EXTENSION.sub(r"( \1 \2 )", segment))
     fail(f"{path} has no complete NETS section")
 
 

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Runs qp-1 to qp-3: the QUEUE_PEAK ECO on release 1.1
-==================================================
+====================================================
 
 These runs built the ECO of release 1.2 (specification, section 17) on the
 final database of signoff-13 with ``make eco-final``, at 14 threads. The
@@ -51,7 +51,55 @@ Layout (qp-3)                        2,706 s   120 old gates and nets removed; 1
                                                again; 682, 95, 89 and 0 markers; peak
                                                22.6 GB
 Extraction                           133 s
+Repair (extracted parasitics)        2,092 s   setup +26.7 ps, hold +10.3 ps before; no
+                                               setup miss; one hold buffer on the
+                                               output of ``fill_peak[5]``, two nets
+                                               routed again (8 and 0 markers); hold
+                                               +11.7 ps after, on estimates
+Fill and final database              41 s      110,733 cells, 52.61%, SLVT 145
+Views                                about     366 pins agree with the netlist and the
+                                     25 min    table
 ===================================  ========  ==============================================
+
+The changed wiring was read by comparing the DEFs of release 1.1 and of
+the ECO (``eco/wiring.py``): 576 nets, of which 273 are new, 120 removed,
+149 old nets that the change reads or that lost a load, and 34 old nets
+beside the change that the router laid again while it cleared its
+markers (``axi_rst``, some counter and ``registers`` nets among them).
+The frozen table of the ECO's sign-off lists them all
+(``signoff/srde_queue_peak_frozen.toml``, from these lists). The net of
+qp-2's pin (``normalize/_1242_``) was routed again and came out as in
+release 1.1 but for a zero end extension that the frozen check does not
+count; the first table listed it, and the check failed on that name
+alone (run qp-sign-1), so the comparison now leaves extensions out.
+
+The repair's table of the change's endpoints printed each slack 10^12
+times too large (a unit slip in ``eco/repair.tcl``). Read in picoseconds,
+the new registers have setup 343.9 to 740.7 ps and hold 49.8 to 67.2 ps,
+and the read data bits setup 432.4 to 589.3 ps and hold 39.0 to 55.1 ps.
+
+The data slew misses
+====================
+
+The repair's own count found 43 pins over the 120 ps data slew limit,
+which it could not mend because every old net was held. They are the
+loads of the queue's fill nets (``queue_fill[0]`` to ``[5]`` and one
+buffered copy), up to 377 ps at SS:
+
+::
+
+    statistics/eco_qp_c239/A              120.00  377.01 -257.01 (VIOLATED)
+    queue/_3551_/Y                        120.00  244.59 -124.59 (VIOLATED)
+
+In release 1.1 the fill reached the read multiplexer through buffers that
+the placement repair had laid across the block. Those buffers fed only the
+old cone, so the ECO removed them as dead logic before the new cells chose
+the buffer nearest to them, and the fill gates at (40, 108) um now drive
+about 150 um of wire to the new cells at (185, 160) um. The cure is to
+keep a boundary net's buffers until the new cells have taken their taps,
+and to let the repair buffer the old nets that the change reads. It was
+not made in this session, since a new layout, repair and views take about
+two hours here.
 
 The new registers take four clock leaves of ``core_stats``, each left at
 24 registers or fewer, and join chain 5 (1,582 to 1,589 flops) ahead of
@@ -79,3 +127,51 @@ route (1,314 s) finished. The netlist and the floorplan and grid databases
 are the same files as signoff-13's, and the placement database differs,
 as between signoff-11 and signoff-12. It was stopped in the detailed route
 to leave the machine's memory to the ECO's router.
+
+Sign-off run qp-sign-1
+======================
+
+``signoff run signoff/srde_queue_peak.toml -j 12`` (no ``--record``) on
+qp-3's database, netlists and GDS, 14:22 to 15:05, ended SIGNOFF FAIL
+with 27 checks passed and three failed: ``electrical`` (the slew misses
+above), ``frozen`` (one listed name, above) and ``record`` (no row yet for
+this configuration, since the run was not recorded). The own checks ran on
+the same layout and all passed.
+
+==========================  ===========================  ===========================
+Item                        Release 1.1 (signoff-13)     ECO (qp-3, qp-sign-1)
+==========================  ===========================  ===========================
+Setup, worst                +26.6 ps (func SS)           +26.7 ps (func SS)
+Hold, worst                 +12.0 ps (FF, both modes)    +12.0 ps (FF, both modes)
+Cells placed                110,579                      110,733
+Utilization                 52.57%                       52.61%
+Frozen table                n/a                          274 cells added, 120
+                                                         removed, 0 resized, 0
+                                                         moved, 576 nets routed
+                                                         again
+Equivalence, gate sim.      pass                         pass, against the patched
+                                                         netlist
+Data slew                   0 pins over                  43 pins over at SS
+Routing, DRC, LVS           clean                        clean
+Static IR drop              1.22% at 84.5 mW             1.22% at 84.5 mW
+Coverage, mutants           99.2%, 97.7%; 96.7%, 85%     99.2%, 97.7%; 96.7%, 85%
+Clock slew, skew (SS)       54.9 ps; core 47.3 ps        54.9 ps; core 47.3 ps
+Trunk layers                0 of 115 below M6            0 of 115 below M6, routed
+                                                         and final
+Scan flush                  8 chains                     8 chains, chain 5 of 1,589
+Four-state reset            pass                         pass, QUEUE_PEAK reads 0
+==========================  ===========================  ===========================
+
+The goals of the configuration passed: setup 0 ps or more, hold 5 ps or
+more, and no instance of release 1.1 moved. The four mutants that
+survive are those of release 1.1 (record mutants-1); none was drawn in
+the new register. The patched testbench passes its eleven runs in 13.6 s.
+A make signoff from a clean checkout that ends SIGNOFF PASS for both
+configurations was not reached in this session.
+
+The final layouts of release 1.1 (signoff-13) and of the ECO (qp-3), the
+latter with the new cells highlighted, are shown below.
+
+.. image:: images/signoff-13.jpg
+
+.. image:: images/qp-3.jpg

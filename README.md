@@ -9,33 +9,52 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: release 1.1 (run signoff-13): one plain `make signoff` from a
-clean checkout of commit `8d14d34` built the block and ended SIGNOFF PASS
-in its own `signoff` step (28 checks, `--record`), every own check passed
-on that layout, `signoff/pending` is empty, and the release bars passed
-on it (`make release`, run release-3: SIGNOFF PASS, 29 checks).** The RTL, model and
-testbench are complete and pass. `make signoff` built the block from
-synthesis through placement, the scripted clock tree, the trunk stage that
-routes the clock trunk nets first, routing, the ECO, the flavour swap,
-fill, GDS and the hand-off views, ran `signoff run signoff/srde.toml
---record` and then the own checks, in 4 h 6 min at 14 threads (15 cores
-for `signoff`). Setup and hold are met in both modes at SS, TT and FF:
-setup +26.6 ps, hold +12.0 ps; `snap_ready` meets its budget from the
-clock pin by 48.8 ps; data slew, static IR drop, routing, DRC and LVS
-pass. The own checks pass: the clock report (every corner and mode), the
-clock trunk layers on the routed and the final database (0 of 115 trunk
-nets with wire below M6), the outline, the scan chains and the reset.
-Against release 1.0 (signoff-12), the main route and the ECO keep at
-least ten access points a pin, so the ECO's router no longer stops on a
-pin without one (DRT-1231) and the ECO no longer lays about 4,900 nets
-again (659 nets rerouted in eco-10, against 5,529 in eco-9); and the
-views write SPEF for each corner. Horsham-SRDE release notes, 1.1,
-section 5, list the view limits. The commits after
-`8d14d34` change records and documents only.
+**Status: release 1.1 (run signoff-13) is signed off and handed over.
+Release 1.2, which adds the read-only register QUEUE_PEAK as a functional
+ECO on the 1.1 database, is built but not signed off: its sign-off run
+qp-sign-1 passed 27 checks and failed the data slew limit on 43 pins,
+the frozen table on one listed name and the record, which it did not
+write (below).** `make signoff` still builds the
+1.1 database from the frozen RTL, testbench, constraints and flow, and
+then builds the ECO from `eco/queue_peak.patch` applied to a copy under
+`build/queue_peak` and signs off both configurations
+(`signoff/srde.toml` held to signoff-13's record, and
+`signoff/srde_queue_peak.toml`). One plain `make signoff` of 1.1 from a
+clean checkout of commit `8d14d34` (signoff-13) ended SIGNOFF PASS in its
+own `signoff` step, every own check passed on that layout, and the
+release bars passed on it (release-3). Setup and hold are met in both
+modes at SS, TT and FF: setup +26.6 ps, hold +12.0 ps.
 
-![final srde, swap-7 layout of run signoff-13](runs/images/signoff-13.png)
+The ECO of run qp-3 copied the cones of the 7 new and 7 changed registers
+(265 cells) from the patched netlist into the 1.1 database, removed 120
+gates of the old cones, placed the change beside `core_stats` and
+`axi_regs` with no instance of 1.1 moved or resized, stitched the new
+flops into chain 5 and routed 576 nets again (34 of them old nets that
+the router laid again beside the change). Setup is +26.7 ps and hold
++10.3 ps before the ECO's own repair on extracted parasitics. It misses
+the data slew limit on the queue's fill nets (43 pins, up to 377 ps
+against 120 ps), because the ECO removed the buffers that carried the
+fill across the block; `runs/qp-3.rst` gives the cause and the cure, and
+`signoff/pending` lists the misses.
+
+![srde after the QUEUE_PEAK ECO (run qp-3); the change lies at the top right, under the AXI pins, and runs/qp-3.rst shows it close up](runs/images/qp-3.jpg)
 
 ## Targets and results
+
+The ECO's own targets, as run qp-3 and its sign-off run qp-sign-1 on the
+database of signoff-13 measured them at commit `b64f82e`:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup in both modes | met | +26.7 ps (func SS) | qp-sign-1 |
+| Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | qp-sign-1 |
+| Instances of 1.1 moved | none | 0 moved, 0 resized | qp-sign-1 (`frozen`) |
+| Cells added or removed, nets routed again | as few as the change needs | 274 added, 120 removed, 576 nets (34 of them old nets beside the change) | qp-sign-1 (`frozen`), qp-3 |
+| Frozen table | every other place and wire as in 1.1 | 15 of 16 items; one listed net came out unchanged, and the table no longer lists it (not run again) | qp-sign-1 |
+| Data slew | 120 ps | 43 pins over at SS, worst 377 ps on the queue's fill nets (open) | qp-sign-1 |
+| Own checks on the ECO | pass | clock report, trunk layers (routed and final), final floorplan, scan flush (chain 5 of 1,589 flops), four-state reset with QUEUE_PEAK: all pass | qp-3 |
+
+The figures below are those of release 1.1.
 
 The table below compares the specification's targets with the latest
 measured figure and names the run that gave it.
@@ -73,7 +92,9 @@ in commits `d3c6829` and `961580d`: `snap_ready` from a register of its own
 and a three-stage core reset synchronizer, for the miss of `snap_ready`
 counted from the clock pin on the signoff-5 layout (-224.2 ps) under the
 limits that now count the snapshot port from the pin. The outline of the
-freeze is kept (specification, section 10).
+freeze is kept (specification, section 10). Release 1.2 leaves `rtl/`,
+`tb/`, `model/`, `constraints/` and `flow/` as they are: its change is
+`eco/queue_peak.patch`, applied to a copy (specification, section 17).
 
 ## Layout of the repository
 
@@ -107,7 +128,9 @@ command. Only its SIGNOFF PASS counts as signed off.
     make grt route        # global route with repair, the trunk stage, detailed route (about 11, 12 and 28 min)
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 33 min)
     make final ECO=0      # the same from the routed database, without the ECO
-    make signoff          # every stage from a clean checkout, then signoff --record and the own checks (signoff-13: 4 h 6 min in all, 37 min of it for signoff)
+    make eco-final        # release 1.2: the patched copy, its synthesis, the cones, the ECO's layout, repair, fill and views (qp-3: about 2 h)
+    make signoff          # every stage of 1.1 and of the ECO, both sign-off configurations side by side, then the own checks on both layouts
+    make eco-frozen RUN=  # writes the ECO's frozen table from a run's cell and net lists, to be committed
     make release          # the release bars on the layout that make signoff built, once its record is committed
     make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
     make ci               # what CI runs
@@ -131,10 +154,14 @@ placement database (signoff-11 and signoff-12), so figures move by a few
 picoseconds between runs; the route stage gave the same database at 8
 threads as at 14 from the same inputs (probe drt-1).
 
-Each stage saves its database in `build/srde/stages` and reruns only when
-the content of its script, its input database or the constraints change.
-`make signoff` runs `signoff run signoff/srde.toml --record` and then the
-project's own checks, which cover what the command does not measure:
+Each stage saves its database in `build/srde/stages` (the ECO's in
+`build/queue_peak/stages`) and reruns only when the content of its script,
+its input database or the constraints change. `make signoff` runs
+`signoff run signoff/srde.toml` without `--record`, so that its record
+check holds the rebuilt 1.1 database to signoff-13's figures, and
+`signoff run signoff/srde_queue_peak.toml --record` beside it, and then
+the project's own checks on both layouts, which cover what the command
+does not measure:
 
 | Check | Target | Script |
 |---|---|---|
@@ -151,7 +178,9 @@ retired once `signoff` came to judge that port from the pin. A miss stands
 in `signoff/pending` under a key without a colon.
 
 The test command is `bash .ci/run`. It runs
-`signoff run signoff/srde.toml --only lock,design,bench,coverage,mutants`, the model's tests,
+`signoff run signoff/srde.toml --only lock,design,bench,coverage,mutants`,
+the ECO's `signoff run signoff/srde_queue_peak.toml --only lock,design,bench`
+on the patched copy (`make eco-bench`), the model's tests,
 synthesis and the flow through global placement, `signoff run --early` on
 the placed database, the floorplan and scan target check, the four-state
 reset check and the pin check's tests on small inputs. The layout stages after global placement take hours and run
