@@ -123,6 +123,7 @@ qp-1        ECO layout   n/a       n/a         n/a        n/a       n/a    n/a  
 qp-2        ECO layout   n/a       n/a         n/a        n/a       n/a    n/a          stopped on DRT-1231 in the third pass
 qp-3        ECO          +26.7     0.0         +10.3      0         0      14,706       274 cells, 576 nets; 43 slew pins over
 qp-sign-1   sign-off     +26.7     0.0         +12.0      0         0      14,706       27 checks pass; electrical, frozen FAIL
+qp-frz-1    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          table from qp-3's lists written again; PASS
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -133,6 +134,6 @@ signoff-8, route-6 and route-7 the record signoff-8, and runs route-8,
 trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9, and runs syn-7
 to signoff-10, trunks-9 and syn-8 to signoff-11 the record signoff-11, and runs syn-9 to
 release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
-release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3 and
-qp-sign-1 the record qp-3. Hold in the signoff-1 row is the worst of both modes at
+release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
+qp-sign-1 and qp-frz-1 the record qp-3. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -71,7 +71,13 @@ The frozen table of the ECO's sign-off lists them all
 qp-2's pin (``normalize/_1242_``) was routed again and came out as in
 release 1.1 but for a zero end extension that the frozen check does not
 count; the first table listed it, and the check failed on that name
-alone (run qp-sign-1), so the comparison now leaves extensions out.
+alone (run qp-sign-1), so the comparison now leaves extensions out. With
+the table written again from the same lists, ``signoff run
+signoff/srde_queue_peak.toml --only frozen`` passed every item of the
+check on the same layout (run qp-frz-1, commit ``cd79e35``): placement,
+clock tree, ports, pins, pin order, outline and the wiring of M1 to M9,
+with the except list matching 304 listed nets, 120 removed cells and the
+seven new registers.
 
 The repair's table of the change's endpoints printed each slack 10^12
 times too large (a unit slip in ``eco/repair.tcl``). Read in picoseconds,
@@ -134,8 +140,8 @@ Sign-off run qp-sign-1
 ``signoff run signoff/srde_queue_peak.toml -j 12`` (no ``--record``) on
 qp-3's database, netlists and GDS, 14:22 to 15:05, ended SIGNOFF FAIL
 with 27 checks passed and three failed: ``electrical`` (the slew misses
-above), ``frozen`` (one listed name, above) and ``record`` (no row yet for
-this configuration, since the run was not recorded). The own checks ran on
+above), ``frozen`` (one listed name, above, since mended) and ``record``
+(no row yet for this configuration, since the run was not recorded). The own checks ran on
 the same layout and all passed.
 
 ==========================  ===========================  ===========================

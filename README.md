@@ -13,7 +13,8 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 Release 1.2, which adds the read-only register QUEUE_PEAK as a functional
 ECO on the 1.1 database, is built but not signed off: its sign-off run
 qp-sign-1 passed 27 checks and failed the data slew limit on 43 pins,
-the frozen table on one listed name and the record, which it did not
+the frozen table on one listed name (since taken out, after which the
+frozen check passes, run qp-frz-1) and the record, which it did not
 write (below).** `make signoff` still builds the
 1.1 database from the frozen RTL, testbench, constraints and flow, and
 then builds the ECO from `eco/queue_peak.patch` applied to a copy under
@@ -50,7 +51,7 @@ database of signoff-13 measured them at commit `b64f82e`:
 | Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | qp-sign-1 |
 | Instances of 1.1 moved | none | 0 moved, 0 resized | qp-sign-1 (`frozen`) |
 | Cells added or removed, nets routed again | as few as the change needs | 274 added, 120 removed, 576 nets (34 of them old nets beside the change) | qp-sign-1 (`frozen`), qp-3 |
-| Frozen table | every other place and wire as in 1.1 | 15 of 16 items; one listed net came out unchanged, and the table no longer lists it (not run again) | qp-sign-1 |
+| Frozen table | every other place and wire as in 1.1 | every item passes with the table written again from qp-3's lists; qp-sign-1's table had listed one net that came out unchanged | qp-frz-1 (`--only frozen`, commit `cd79e35`), qp-sign-1 |
 | Data slew | 120 ps | 43 pins over at SS, worst 377 ps on the queue's fill nets (open) | qp-sign-1 |
 | Own checks on the ECO | pass | clock report, trunk layers (routed and final), final floorplan, scan flush (chain 5 of 1,589 flops), four-state reset with QUEUE_PEAK: all pass | qp-3 |
 
