@@ -395,6 +395,107 @@ foreach inst $new_insts {
 }
 puts $report "New inputs moved to a nearer buffer of their net's tree $retapped"
 
+# ── Repeaters on long reads ──────────────────────────────────────────
+
+# An old net that the change reads from across the block, as
+# statistics reads the queue's fill, gets a chain of repeaters from its
+# driver to the new cells, one at most every 60 um, so that the long
+# wire is cut into lengths the slew limit allows. The old net then ends
+# at the first repeater, and the resizer need not buffer a net whose old
+# loads it must hold. A repeater that would fall on a macro or its
+# channel is pushed out of it by 3 um.
+set repeater_cell [eco_master $db BUFx4_ASAP7_75t_L]
+set repeater_step [expr {60 * $dbu}]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc eco_clear_of {x y keep_out margin} {
+  foreach box $keep_out {
+    lassign $box x_low y_low x_high y_high
+    if {$x > $x_low - $margin && $x < $x_high + $margin && $y > $y_low - $margin && $y < $y_high + $margin} {
+      set moves [list \
+        [list [expr {$x_low - $margin}] $y [expr {$x - $x_low + $margin}]] \
+        [list [expr {$x_high + $margin}] $y [expr {$x_high + $margin - $x}]] \
+        [list $x [expr {$y_low - $margin}] [expr {$y - $y_low + $margin}]] \
+        [list $x [expr {$y_high + $margin}] [expr {$y_high + $margin - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
+}
+set read_pins [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+        [string match *eco_qp* [$net getName]]} {
+      continue
+    }
+    dict lappend read_pins [$net getName] $iterm
+  }
+}
+set repeaters 0
+dict for {name iterms} $read_pins {
+  set net [$block findNet $name]
+  set center [eco_driver_center $net]
+  if {$center eq {}} {
+    continue
+  }
+  lassign $center driver_x driver_y
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [dict get $place [[$iterm getInst] getName]] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set segments [expr {int(ceil($distance / $repeater_step))}]
+  if {$segments < 2} {
+    continue
+  }
+  # The chain is built from the loads back to the driver: each repeater
+  # takes the loads of the one after it.
+  set loads $iterms
+  set unit [eco_unit [[[lindex $iterms 0] getInst] getName]]
+  for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+    set share [expr {double($k) / $segments}]
+    lassign [eco_clear_of [expr {round($driver_x + $share * ($x - $driver_x))}] \
+      [expr {round($driver_y + $share * ($y - $driver_y))}] $keep_out [expr {3 * $dbu}]] at_x at_y
+    set repeater [odb::dbInst_create $block $repeater_cell "$unit/eco_qp_r$repeaters"]
+    set output [odb::dbNet_create $block "$unit/eco_qp_r${repeaters}_y"]
+    incr repeaters
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    set half_width [expr {[[$repeater getMaster] getWidth] / 2}]
+    set half_height [expr {[[$repeater getMaster] getHeight] / 2}]
+    $repeater setLocation [expr {$at_x - $half_width}] [expr {$at_y - $half_height}]
+    $repeater setPlacementStatus PLACED
+    lappend new_insts $repeater
+    lappend new_names [$repeater getName]
+    dict set is_new [$repeater getName] 1
+    dict set place [$repeater getName] [list [expr {$at_x - $half_width}] [expr {$at_y - $half_height}]]
+    set loads [list [$repeater findITerm A]]
+  }
+  puts $report [format "Repeaters on %s: %d, %.1f um from driver to loads" $name [expr {$segments - 1}] \
+    [expr {$distance / $dbu}]]
+}
+puts $report "Repeaters added on long reads $repeaters"
+
 # ── Clock and scan ───────────────────────────────────────────────────
 
 # New registers take the scan enable of the nearest register of their

@@ -88,7 +88,7 @@ proc repair_paths {report registers title} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if {[get_property $pin name] eq "D"} {
         puts $report [format "  %-48s setup %8.1f ps  hold %8.1f ps" [$inst getName] \
-          [sta::time_sta_ui [get_property $pin slack_max]] [sta::time_sta_ui [get_property $pin slack_min]]]
+          [get_property $pin slack_max] [get_property $pin slack_min]]
       }
     }
   }
