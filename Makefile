@@ -253,6 +253,7 @@ eco-cones: synth eco-synth
 	    echo "eco cones: inputs unchanged, keeping $(QP)/cones.json"; \
 	else \
 	    rm -f $(STAMPS)/qp_cones $(QP)/cones.json; \
+	    mkdir -p $(QP)/logs; \
 	    source <(sed -n 's/^\(GRADE_[A-Z_]*\) *= *\(.*\)/\1="\2"/p' $(KIT)/grade.mk); \
 	    yosys -q -l $(QP)/logs/flatten.log -p "$$(for lib in $$GRADE_SLOW_LIBS; do echo "read_liberty -lib $$lib;"; done) \
 	        read_verilog $(QP_NETLIST); hierarchy -top srde; setattr -mod -unset keep_hierarchy; flatten -separator /; \
