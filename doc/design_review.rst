@@ -408,10 +408,14 @@ the frozen RTL that the documents had stated loosely.
        equals the frozen netlist's (checked by ``eco/cones.py``), which the
        database holds under the same names, and synthesis buffers there are
        looked through. A new input reads the buffer of its net's tree
-       nearest to it. The read data registers keep their scan wiring, and
-       only their D pins move.
-     - ECO configuration's ``equiv`` and ``gatesim``; ``eco/cones.py``
-       fails when a module outside the listed units differs
+       nearest to it, and an old net read from more than 60 um away gets
+       a chain of repeaters to the new cells: the first layout (qp-3) left
+       the queue's fill unbuffered over 195 um and missed the data slew
+       limit on 43 pins. The read data registers keep their scan wiring,
+       and only their D pins move.
+     - ECO configuration's ``equiv``, ``gatesim`` and ``electrical``
+       (signoff-14); ``eco/cones.py`` fails when a module outside the
+       listed units differs
    * - Q2
      - The change loads old nets, and a repair that may touch only the
        change cannot mend an old path that it slows.

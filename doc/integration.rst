@@ -121,6 +121,15 @@ AXI inputs          57     north   1,176 ps of 2,352 ps      mean arrival     +7
 AXI outputs         41     north   1,176 ps of 2,352 ps      mean arrival     +886.4 ps     +47.1 ps
 ==================  =====  ======  ========================  ===============  ============  ===========
 
+Release 1.2 (the QUEUE_PEAK ECO, section 9) keeps every budget. ``make
+port-report`` on its final database (run signoff-14) gave setup at SS and
+hold at FF of +37.4 and +23.3 ps for the snapshot inputs, +48.9 and
++153.7 ps for ``snap_ready``, +112.3 and +24.4 ps for the result input,
++314.4 and +42.6 ps for the result outputs, +709.0 and +13.0 ps for the
+AXI inputs and +885.2 and +47.2 ps for the AXI outputs. Only the AXI
+figures moved by more than 2 ps: the new read multiplexer decodes
+``axi_araddr`` again.
+
 In scan shift every scan and test port has 5 ns of the 10 ns period each
 way. The hold slack in the last column is the margin left at the ports
 for the chip's own hold at FF.
@@ -181,7 +190,8 @@ i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain input and output
 passes an AND gate with ``test_mode``, so in functional mode ``scan_out`` is
 low. The scan flops have only an inverted output, so a chain with an odd
 number of flops shifts out the complement of what was shifted in; the
-lengths are printed by ``scripts/scan_flush.py``. Chains 0 to 6 are clocked by
+lengths are printed by ``scripts/scan_flush.py``; release 1.2 adds its 7
+new flops to chain 5 (1,582 to 1,589 flops). Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``aclk``, so no chain changes clock. Shift runs at
 100 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1. In
 functional mode ``test_mode`` and ``scan_en`` must be 0. The timed modes are
@@ -233,6 +243,30 @@ interface, sections 4 and 5) as a functional ECO on this layout. Its
 ports, pins, clocks, port budgets and power are those of release 1.1. ID
 is unchanged, and 0x2C reads 0 in release 1.1 and in 1.2 until a cell has
 arrived, so software cannot tell the two releases apart by reading the
-block and must take the release from the chip's own records. Release 1.2
-is not signed off yet (runs qp-3 and qp-sign-1), so the views above,
-those of release 1.1, remain the hand-off.
+block and must take the release from the chip's own records.
+
+Release 1.2 is signed off (run signoff-14: one ``make signoff`` in a fresh
+clone of commit ``a379c5a``, SIGNOFF PASS for both configurations and
+every own check passed on both layouts; Horsham-SRDE release notes,
+section 6). Its views are built by the same script into
+``build/queue_peak/views``, from the ECO's final database
+``build/queue_peak/stages/7_final.odb``, and have the same set, names,
+pins, outline, supply pins and obstructions as those of 1.1; the pin check
+passed on them. What differs for the chip:
+
+- the netlist, GDS and SPEF hold the change (110,754 cells in the layout,
+  110,579 in 1.1), and scan chain 5 holds 1,589 flops;
+- in the Liberty at the slow corner, the setup arcs of ``axi_araddr``
+  move by -28 to +37 ps (the worst, ``axi_araddr[4]``, 168.5 ps against
+  150.0 ps for ``axi_araddr[5]`` in 1.1) and its hold arcs by up to
+  23 ps, the setup arc of ``axi_arvalid`` by up to 21 ps, and the
+  clock-to-output of ``axi_rdata`` grows by up to 15 ps (571.1 ps); the
+  other AXI arcs move by up to 3 ps, every other arc by less than 2 ps,
+  and the area by 18 um2 (a comparison of the two sets of Liberty files,
+  number by number, at all three corners);
+- the SDC names ``registers/axi_rdata[24]$_SDFFE_PP0P_/CLK`` in place of
+  ``registers/data_held$_SDFF_PP0_/CLK`` as the reference pin of the AXI
+  ports' delays, since the register nearest the mean ``axi_clk`` arrival
+  changed with the new parasitics; the values are the same.
+
+A chip that takes release 1.2 takes all of these views together.

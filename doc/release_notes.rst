@@ -1,6 +1,6 @@
-===============================
-Horsham-SRDE release notes, 1.1
-===============================
+=======================================
+Horsham-SRDE release notes, 1.1 and 1.2
+=======================================
 
 1 What the block is
 ===================
@@ -119,8 +119,97 @@ table that the view script checks the abstract and the netlist against.
 Release 1.2 adds the read-only register QUEUE_PEAK at 0x2C, the largest
 queue fill since the core reset or the last CLEAR (Horsham-SRDE
 interface, sections 4 and 5), as a functional ECO on the layout of 1.1
-(specification, section 17). It has not been released: the ECO of run qp-3
-misses the data slew limit on the queue's fill nets, and its sign-off run
-qp-sign-1 did not pass. ``signoff/pending`` lists the misses, and
-``runs/qp-3.rst`` gives the cause and the cure. The views of 1.1 remain
-the hand-off until 1.2 passes.
+(specification, section 17).
+
+6.1 Status of 1.2
+-----------------
+
+1.2 is the ECO layout that run signoff-14 built and judged: one ``make
+signoff`` in a fresh clone of commit ``a379c5a``, 17:09 to 19:23.
+``signoff run signoff/srde_queue_peak.toml --record`` ended SIGNOFF PASS
+with 29 checks passed (the frozen check among them; antenna, rebuilt,
+levels, faults and record had nothing to judge), ``signoff run
+signoff/srde.toml`` beside it ended SIGNOFF PASS for 1.1 with its record
+check holding the figures to signoff-13's, and the project's own checks
+passed on both layouts. ``signoff/pending`` holds nothing open for either.
+
+The clone's build folder held the 1.1 stages that signoff-13's ``make
+signoff`` built from a clean checkout of ``8d14d34``; make kept them, since
+the content of their inputs is the same at ``a379c5a``, and built the ECO
+from nothing. The ECO's database came out the same file as that of run
+qp-4 (the same checksum), which built it on the same 1.1 database an hour
+earlier. A ``make signoff`` that rebuilds 1.1 as well in the same run has
+not been run for 1.2.
+
+The release bars of the ECO's configuration (``signoff run
+signoff/srde_queue_peak.toml --release``) compare a run with the
+recorded rows, so they run on signoff-14's build once its record is
+committed; their result is not yet written here.
+
+6.2 Changes from 1.1
+--------------------
+
+- The register QUEUE_PEAK at 0x2C: bits 6:0 hold the largest value of
+  STATUS bits 6:0 since the core reset or the last CLEAR, 0 to 64, and
+  bits 31:7 read 0. It lives in ``core_stats`` beside STEP_MAX and is read
+  over the counters' synchronous crossing; a CLEAR wins over an update in
+  the same core cycle, and ``aresetn`` alone leaves it as it is. 0x2C no
+  longer reads as an unlisted address; 0x30 and above still read 0.
+- The ECO, on the routed database of 1.1, added 295 cells (the 7
+  ``fill_peak`` scan flops, 265 cells of the cones of those and of the 7
+  changed read data bits, 21 repeaters on the queue's fill and 2 hold
+  buffers), removed 120 gates of the old read multiplexer, and routed 599
+  nets again, 35 of them old nets that the router laid again beside the
+  change. No instance of 1.1 moved or changed size; the frozen check holds
+  every other instance's place and every other net's wiring on M1 to M9.
+- Scan chain 5 grows from 1,582 to 1,589 flops; the other chains keep
+  their lengths.
+- Cells in the layout: 110,754 (110,579 in 1.1); utilization 52.61%
+  (52.57%).
+- The RTL, testbench, model, constraints and flow of 1.1 are unchanged:
+  the change is ``eco/queue_peak.patch``, applied to a copy.
+
+6.3 Figures of run signoff-14
+-----------------------------
+
+==================================  ==========================================
+Item                                1.2 (signoff-14)
+==================================  ==========================================
+Setup, 1,176 ps at SS with aging    +26.5 ps (func SS), met at SS, TT and FF
+                                    in both modes
+Hold at FF with aging               +12.0 ps in both modes; the goal is 5 ps
+Data slew                           0 pins over at SS, TT and FF, worst
+                                    114.8 ps at FF (a pin of 1.1)
+Clock slew, skew                    CLOCKLINE
+Static IR drop                      1.22% at 84.5 mW at TT
+Routing, DRC, LVS                   0 markers, clean, clean
+Equivalence, gate simulation        pass, against the patched RTL, on the
+                                    new synthesized and the ECO netlists
+Throughput and latency (bench)      2,083 cycles per cell, 3,563 cycles into
+                                    an empty queue (3,557 in 1.1: the
+                                    patched bench's extra register reads)
+Coverage, mutants                   99.2% lines, 97.7% branches; 96.7% of
+                                    all and 85% of control mutants; the four
+                                    survivors are those of 1.1
+Scan chains, reset                  8 chains shift on the ECO netlist, chain
+                                    5 of 1,589 flops; no control output
+                                    unknown after reset, QUEUE_PEAK among
+                                    them
+Clock trunk layers                  0 of 115 trunk nets with wire below M6
+                                    on the ECO's routed and final databases
+==================================  ==========================================
+
+6.4 Views
+---------
+
+``make signoff`` writes the views of 1.2 from the ECO's final database
+into ``build/queue_peak/views``, with the same script and the same set as
+1.1 (section 4): the database ``7_final.odb``, the GDS, the LEF, Liberty,
+netlist and SPEF at each corner, and the SDC of each mode at each corner.
+The pins, their order and layers, the outline, the supply pins and the
+port budgets are those of 1.1, and the pin check passed on the ECO's
+abstract and netlist (366 signal pins). Each corner's Liberty was written
+in a session of its own, as for 1.1. Horsham-SRDE integration, section 9,
+lists where the views differ from 1.1's for the chip: the AXI read
+address and read data arcs of the Liberty, and the reference pin of the
+AXI ports' delays in the SDC. None of the views is committed.

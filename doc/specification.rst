@@ -964,14 +964,18 @@ removes the gates that no longer drive anything. The new flip-flops are scan
 flip-flops on the nearest ``core_clk`` leaf, stitched into the ``core_clk``
 chain that passes nearest ``core_stats``. Only new and resized cells are
 placed, in the free sites nearest their pins, with every other instance
-locked. Only the nets that the change touches are routed again. Timing and
-hold are repaired on the change alone, and fill, the GDS and the hand-off
-views are written again.
+locked. An old net that the change reads from across the block gets a
+chain of repeaters, one at most every 60 um on the line from its driver to
+the new loads, so that its wire keeps within the data slew limit: the
+queue's fill, which ``core_stats`` did not read in release 1.1, takes three
+on each bit. Only the nets that the change touches are routed again. Timing
+and hold are repaired on the change alone, and fill, the GDS and the
+hand-off views are written again.
 
 The new registers take the nearest ``core_stats`` clock leaves that
 drive fewer than 24 registers, and enter chain 5 ahead of its nearest
 ``core_stats`` register, which takes the chain from 1,582 to 1,589 flops
-(run qp-3). The other chains keep their lengths.
+(runs qp-3 and qp-4). The other chains keep their lengths.
 
 The ECO has its own sign-off configuration with the same limits. Its frozen
 table holds every instance's place and every net's wiring of release 1.1,

@@ -11,49 +11,50 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 
 **Status: release 1.1 (run signoff-13) is signed off and handed over.
 Release 1.2, which adds the read-only register QUEUE_PEAK as a functional
-ECO on the 1.1 database, is built but not signed off: its sign-off run
-qp-sign-1 passed 27 checks and failed the data slew limit on 43 pins,
-the frozen table on one listed name (since taken out, after which the
-frozen check passes, run qp-frz-1) and the record, which it did not
-write (below).** `make signoff` still builds the
-1.1 database from the frozen RTL, testbench, constraints and flow, and
-then builds the ECO from `eco/queue_peak.patch` applied to a copy under
-`build/queue_peak` and signs off both configurations
-(`signoff/srde.toml` held to signoff-13's record, and
-`signoff/srde_queue_peak.toml`). One plain `make signoff` of 1.1 from a
-clean checkout of commit `8d14d34` (signoff-13) ended SIGNOFF PASS in its
-own `signoff` step, every own check passed on that layout, and the
-release bars passed on it (release-3). Setup and hold are met in both
-modes at SS, TT and FF: setup +26.6 ps, hold +12.0 ps.
+ECO on the 1.1 database, is signed off too (run signoff-14): one
+`make signoff` in a fresh clone of commit `a379c5a` ended SIGNOFF PASS
+for `signoff/srde.toml` (held to signoff-13's record, without
+`--record`) and for `signoff/srde_queue_peak.toml` (29 checks each, the
+frozen check among the ECO's), and every own check passed on both
+layouts.** That clone's build folder held the 1.1 stages of signoff-13,
+which `make signoff` built from a clean checkout of commit `8d14d34` and
+kept here, and make kept them because their inputs' content is the same
+at `a379c5a`; it built the whole ECO itself. A `make signoff` that also
+rebuilds 1.1 in the same run (about 4 h for 1.1 and 2 h 10 min for the
+ECO and both sign-offs on this machine) has not been run. `make signoff`
+builds the 1.1 database from the frozen RTL, testbench, constraints and
+flow, then builds the ECO from `eco/queue_peak.patch` applied to a copy
+under `build/queue_peak`. Setup and hold are met in both modes at SS, TT
+and FF: setup +26.6 ps and hold +12.0 ps in 1.1, setup +26.5 ps and hold
++12.0 ps with the ECO.
 
-The ECO of run qp-3 copied the cones of the 7 new and 7 changed registers
-(265 cells) from the patched netlist into the 1.1 database, removed 120
-gates of the old cones, placed the change beside `core_stats` and
-`axi_regs` with no instance of 1.1 moved or resized, stitched the new
-flops into chain 5 and routed 576 nets again (34 of them old nets that
-the router laid again beside the change). Setup is +26.7 ps and hold
-+10.3 ps before the ECO's own repair on extracted parasitics. It misses
-the data slew limit on the queue's fill nets (43 pins, up to 377 ps
-against 120 ps), because the ECO removed the buffers that carried the
-fill across the block; `runs/qp-3.rst` gives the cause and the cure, and
-`signoff/pending` lists the misses.
+The ECO (runs qp-4 and signoff-14, which built the same database) copied
+the cones of the 7 new and 7 changed registers (265 cells) from the
+patched netlist into the 1.1 database, removed 120 gates of the old
+cones, laid 21 repeaters on the queue's fill where the new logic reads it
+195 um away, placed the change beside `core_stats` and `axi_regs` with
+no instance of 1.1 moved or resized, stitched the new flops into chain 5
+and routed 599 nets again (35 of them old nets that the router laid again
+beside the change). The first layout of the change (qp-3) missed the data
+slew limit on the fill's wire; `runs/qp-3.rst` and `runs/qp-4.rst` give
+the cause and the cure.
 
-![srde after the QUEUE_PEAK ECO (run qp-3); the change lies at the top right, under the AXI pins, and runs/qp-3.rst shows it close up](runs/images/qp-3.jpg)
+![srde after the QUEUE_PEAK ECO (run qp-4); the change lies at the top right, under the AXI pins, and runs/qp-4.rst shows it close up](runs/images/qp-4.jpg)
 
 ## Targets and results
 
-The ECO's own targets, as run qp-3 and its sign-off run qp-sign-1 on the
-database of signoff-13 measured them at commit `b64f82e`:
+The ECO's own targets, as the `make signoff` of run signoff-14 measured
+them at commit `a379c5a`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup in both modes | met | +26.7 ps (func SS) | qp-sign-1 |
-| Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | qp-sign-1 |
-| Instances of 1.1 moved | none | 0 moved, 0 resized | qp-sign-1 (`frozen`) |
-| Cells added or removed, nets routed again | as few as the change needs | 274 added, 120 removed, 576 nets (34 of them old nets beside the change) | qp-sign-1 (`frozen`), qp-3 |
-| Frozen table | every other place and wire as in 1.1 | every item passes with the table written again from qp-3's lists; qp-sign-1's table had listed one net that came out unchanged | qp-frz-1 (`--only frozen`, commit `cd79e35`), qp-sign-1 |
-| Data slew | 120 ps | 43 pins over at SS, worst 377 ps on the queue's fill nets (open) | qp-sign-1 |
-| Own checks on the ECO | pass | clock report, trunk layers (routed and final), final floorplan, scan flush (chain 5 of 1,589 flops), four-state reset with QUEUE_PEAK: all pass | qp-3 |
+| Setup in both modes | met | +26.5 ps (func SS) | signoff-14 |
+| Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | signoff-14 |
+| Instances of 1.1 moved | none | 0 moved, 0 resized | signoff-14 (`frozen`, `goals`) |
+| Cells added or removed, nets routed again | as few as the change needs | 295 added (265 cone cells, 7 registers, 21 repeaters, 2 hold buffers), 120 removed, 599 nets (35 of them old nets beside the change) | signoff-14 (`goals`), qp-4 |
+| Frozen table | every other place and wire as in 1.1 | all 16 items pass, with every listed name matching a change | signoff-14 (`frozen`) |
+| Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps (an old pin of 1.1) | signoff-14 |
+| Own checks on the ECO | pass | clock report at every corner and mode (worst clock slew 54.9 ps, core_clk skew 47.2 ps, axi_clk 9.7 ps at SS), trunk layers 0 of 115 below M6 (routed and final), final floorplan (52.61%, SLVT 0.13%), scan flush (chain 5 of 1,589 flops), four-state reset with QUEUE_PEAK reading 0: all pass | signoff-14 |
 
 The figures below are those of release 1.1.
 
@@ -129,7 +130,7 @@ command. Only its SIGNOFF PASS counts as signed off.
     make grt route        # global route with repair, the trunk stage, detailed route (about 11, 12 and 28 min)
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 33 min)
     make final ECO=0      # the same from the routed database, without the ECO
-    make eco-final        # release 1.2: the patched copy, its synthesis, the cones, the ECO's layout, repair, fill and views (qp-3: about 2 h)
+    make eco-final        # release 1.2: the patched copy, its synthesis, the cones, the ECO's layout, repair, fill and views (signoff-14: 62 min)
     make signoff          # every stage of 1.1 and of the ECO, both sign-off configurations side by side, then the own checks on both layouts
     make eco-frozen RUN=  # writes the ECO's frozen table from a run's cell and net lists, to be committed
     make release          # the release bars on the layout that make signoff built, once its record is committed
@@ -153,7 +154,16 @@ reason not found. Two runs of
 the same commit at 14 threads gave the same netlist but not the same
 placement database (signoff-11 and signoff-12), so figures move by a few
 picoseconds between runs; the route stage gave the same database at 8
-threads as at 14 from the same inputs (probe drt-1).
+threads as at 14 from the same inputs (probe drt-1). Run signoff-14,
+with the 1.1 stages kept, took 2 h 14 min: the ECO 62 min (synthesis
+344 s, layout 1,271 s, repair 1,155 s, views 804 s), both `signoff` runs
+side by side 46 min, and the own checks on both layouts 26 min; its ECO
+database was the same file as qp-4's, built an hour before at the same
+thread count. A `make signoff` that also rebuilds 1.1 would add 1.1's
+stages, 3 h 13 min at signoff-13's pace (its 4 h 6 min less its
+`signoff` run and own checks), about 5 h 27 min in all against the
+5 h 30 min aimed at; the ECO's layout and repair, each with a detailed
+route of the whole block, take 40 of the ECO's 62 min.
 
 Each stage saves its database in `build/srde/stages` (the ECO's in
 `build/queue_peak/stages`) and reruns only when the content of its script,
