@@ -142,9 +142,11 @@ earlier. A ``make signoff`` that rebuilds 1.1 as well in the same run has
 not been run for 1.2.
 
 The release bars of the ECO's configuration (``signoff run
-signoff/srde_queue_peak.toml --release``) compare a run with the
-recorded rows, so they run on signoff-14's build once its record is
-committed; their result is not yet written here.
+signoff/srde_queue_peak.toml --release``) then ran on signoff-14's build
+from commit ``60dbf5c``, which holds the record, from 19:23 to 20:01:
+SIGNOFF PASS with 30 checks passed, the record check among them, which
+found the run's 18 main figures within 2% of the recorded rows (run
+release-4).
 
 6.2 Changes from 1.1
 --------------------
@@ -213,3 +215,16 @@ in a session of its own, as for 1.1. Horsham-SRDE integration, section 9,
 lists where the views differ from 1.1's for the chip: the AXI read
 address and read data arcs of the Liberty, and the reference pin of the
 AXI ports' delays in the SDC. None of the views is committed.
+
+6.5 Limits of 1.2
+-----------------
+
+- The limits of 1.1 (section 5) hold for 1.2 as well.
+- The testbench does not tell a CLEAR that wins over a same-cycle rise of
+  the queue fill from one that loses: a scratch copy of the RTL in which
+  the update wins passed every run (Horsham-SRDE design review, row Q8).
+  The priority shows at the ports only when the fill rises for exactly
+  the clear's core cycle and falls in the next.
+- 1.2 was signed off with 1.1's stages kept from an earlier clean build
+  (section 6.1); a single ``make signoff`` from a clean checkout that
+  rebuilds both has not been run.

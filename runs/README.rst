@@ -127,6 +127,7 @@ qp-frz-1    frozen only  n/a       n/a         n/a        n/a       n/a    n/a  
 qp-4        ECO          +26.5     0.0         +8.3       0         0      14,708       21 repeaters on the fill; 0 slew misses
 qp-frz-2    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          table from qp-4's lists; 16 of 16 items pass
 signoff-14  sign-off     +26.5     0.0         +12.0      0         0      14,708       make signoff, both releases; PASS, PASS
+release-4   release      +26.5     0.0         +12.0      0         0      14,708       ECO configuration --release; PASS (30)
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -138,6 +139,6 @@ trunks-1 to trunks-7, eco-6 and syn-6 to signoff-9 the record signoff-9, and run
 to signoff-10, trunks-9 and syn-8 to signoff-11 the record signoff-11, and runs syn-9 to
 release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
 release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
-qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2 and
-signoff-14 the record qp-4. Hold in the signoff-1 row is the worst of both modes at
+qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2,
+signoff-14 and release-4 the record qp-4. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -7,7 +7,8 @@ final database of signoff-13 with ``make eco-final``, at 14 threads. The
 patched copy synthesized to a netlist whose modules equal the frozen
 netlist's everywhere but ``axi_regs``, ``core_stats`` and the top, which
 ``eco/cones.py`` checks before it traces the cones. The run qp-3 is the one
-that the sign-off of run signoff-14 judged.
+that the sign-off run qp-sign-1 judged; runs/qp-4.rst gives the layout
+that cured its slew misses and the sign-off run signoff-14.
 
 Runs qp-1 and qp-2
 ==================

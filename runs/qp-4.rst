@@ -181,9 +181,11 @@ the ECO (about 4 h for 1.1 at signoff-13's pace, on top of this run's
 2 h 20 min), and the release bars on the ECO's configuration until its
 record was committed (below).
 
-The release bars on the ECO's configuration run on signoff-14's build
-once the record above is committed; they had not run when this record
-was written.
+Run release-4: with the record committed (commit ``60dbf5c``),
+``signoff run signoff/srde_queue_peak.toml -j 8 --release`` on
+signoff-14's build, 19:23 to 20:01, ended SIGNOFF PASS with 30 checks
+passed; its record check found the 18 main figures within 2% of the
+rows that signoff-14 wrote.
 
 The final layouts of release 1.1 (signoff-13) and of the ECO (qp-4, the
 same database as signoff-14's), the latter drawn with the new cells

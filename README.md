@@ -16,13 +16,15 @@ ECO on the 1.1 database, is signed off too (run signoff-14): one
 for `signoff/srde.toml` (held to signoff-13's record, without
 `--record`) and for `signoff/srde_queue_peak.toml` (29 checks each, the
 frozen check among the ECO's), and every own check passed on both
-layouts.** That clone's build folder held the 1.1 stages of signoff-13,
+layouts; the ECO configuration's release bars passed on the same build
+(release-4).** That clone's build folder held the 1.1 stages of signoff-13,
 which `make signoff` built from a clean checkout of commit `8d14d34` and
 kept here, and make kept them because their inputs' content is the same
 at `a379c5a`; it built the whole ECO itself. A `make signoff` that also
-rebuilds 1.1 in the same run (about 4 h for 1.1 and 2 h 10 min for the
-ECO and both sign-offs on this machine) has not been run. `make signoff`
-builds the 1.1 database from the frozen RTL, testbench, constraints and
+rebuilds 1.1 in the same run (1.1's stages took 3 h 13 min of
+signoff-13's 4 h 6 min, so about 5 h 27 min in all on this machine) has
+not been run: release 1.2 still lacks one `make signoff` from a clean
+checkout alone. `make signoff` builds the 1.1 database from the frozen RTL, testbench, constraints and
 flow, then builds the ECO from `eco/queue_peak.patch` applied to a copy
 under `build/queue_peak`. Setup and hold are met in both modes at SS, TT
 and FF: setup +26.6 ps and hold +12.0 ps in 1.1, setup +26.5 ps and hold
