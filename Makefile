@@ -384,38 +384,57 @@ model-test:
 script-test:
 	$(PYTHON) -m pytest -q tests/test_check_pins.py
 
-# The whole sign-off of release 1.1 and of the ECO, side by side, then
-# the project's own checks on both layouts. Every check runs even when
-# one before it fails, and the target fails if any did, or if either
-# configuration ends short of SIGNOFF PASS (an open item on the pending
-# list ends SIGNOFF OPEN). Release 1.1 is
+# The whole sign-off of release 1.1 and of the ECO. Once 1.1 is built,
+# its sign-off and then its own checks run in the background while make
+# builds the ECO; then the ECO's sign-off and its own checks run side by
+# side. Every check runs even when one before it fails, and the target
+# fails if any did, if the ECO does not build (its checks then count as
+# failed, unrun), or if either configuration ends short of SIGNOFF PASS
+# (an open item on the pending list ends SIGNOFF OPEN). Release 1.1 is
 # held to its recorded figures (no --record), and the ECO records its
-# own rows under its configuration's name.
+# own rows under its configuration's name. The base sign-off runs at
+# eight jobs beside the ECO's build at NUM_CORES threads.
 SIGNOFF_FLAGS    ?=
+BASE_SIGNOFF_CORES ?= 8
 QP_SIGNOFF_FLAGS ?= --record
-QP_SIGNOFF_CORES ?= 8
+QP_SIGNOFF_CORES ?= 12
 OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x
 QP_OWN = CLOCK_DB=$(QP_STAGES)/7_final.odb CLOCK_SPEF=$(QP)/views/srde_slow.spef \
          ROUTED_DB=$(QP_STAGES)/7_1_route.odb VIEWS=$(QP)/views \
          RESET_X="$(QP)/reset_x $(QP)/design.json $(QP)/tree/tests/reset_x_tb.sv"
 
-signoff: final eco-final
+# $(call own_checks,VARIABLES,FOLDER,LABEL): the own checks in turn, each
+# log in FOLDER; the shell exits with the number that failed.
+define own_checks
+n=0; for check in $(OWN_CHECKS); do \
+    result=0; $(MAKE) --no-print-directory $$check $(1) > $(SIGNOFF_OUT)/$(2)/$$check.log 2>&1 || result=$$?; \
+    if [ "$$result" = 0 ]; then echo "$(3): $$check passed"; \
+    else n=$$((n + 1)); echo "$(3): $$check FAILED (log $(SIGNOFF_OUT)/$(2)/$$check.log)"; fi; \
+done; exit $$n
+endef
+
+signoff: final
 	@mkdir -p $(SIGNOFF_OUT)/own $(SIGNOFF_OUT)/queue_peak_own
 	@failed=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde > $(SIGNOFF_OUT)/srde.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(QP_CONFIG) -j $(QP_SIGNOFF_CORES) $(QP_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/queue_peak > $(SIGNOFF_OUT)/queue_peak.log 2>&1 & eco=$$!; \
-	result=0; wait $$base || result=$$?; tail -n 1 $(SIGNOFF_OUT)/srde.log; \
-	if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/srde.log; then failed=$$((failed + 1)); fi; \
-	result=0; wait $$eco || result=$$?; tail -n 1 $(SIGNOFF_OUT)/queue_peak.log; \
-	if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/queue_peak.log; then failed=$$((failed + 1)); fi; \
-	for check in $(OWN_CHECKS); do \
-	    result=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1 || result=$$?; \
-	    if [ "$$result" = 0 ]; then echo "own: $$check passed"; \
-	    else failed=$$((failed + 1)); echo "own: $$check FAILED (log $(SIGNOFF_OUT)/own/$$check.log)"; fi; \
-	    result=0; $(MAKE) --no-print-directory $$check $(QP_OWN) > $(SIGNOFF_OUT)/queue_peak_own/$$check.log 2>&1 || result=$$?; \
-	    if [ "$$result" = 0 ]; then echo "own, ECO: $$check passed"; \
-	    else failed=$$((failed + 1)); echo "own, ECO: $$check FAILED (log $(SIGNOFF_OUT)/queue_peak_own/$$check.log)"; fi; \
-	done; \
+	( result=0; \
+	  $(SIGNOFF) run $(CONFIG) -j $(BASE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srde > $(SIGNOFF_OUT)/srde.log 2>&1 || result=$$?; \
+	  tail -n 1 $(SIGNOFF_OUT)/srde.log; \
+	  if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/srde.log; then echo "base: signoff FAILED"; fi; \
+	  $(call own_checks,,own,own) ) > $(SIGNOFF_OUT)/base.txt 2>&1 & base=$$!; \
+	built=0; $(MAKE) --no-print-directory eco-final || built=$$?; \
+	if [ "$$built" = 0 ]; then \
+	    $(SIGNOFF) run $(QP_CONFIG) -j $(QP_SIGNOFF_CORES) $(QP_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/queue_peak > $(SIGNOFF_OUT)/queue_peak.log 2>&1 & eco=$$!; \
+	    result=0; ( $(call own_checks,$(QP_OWN),queue_peak_own,own ECO) ) || result=$$?; \
+	    failed=$$((failed + result)); \
+	    result=0; wait $$eco || result=$$?; tail -n 1 $(SIGNOFF_OUT)/queue_peak.log; \
+	    if [ "$$result" != 0 ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/queue_peak.log; then failed=$$((failed + 1)); fi; \
+	else \
+	    echo "signoff: the ECO did not build; its sign-off and own checks count as failed"; \
+	    failed=$$((failed + 2)); \
+	fi; \
+	result=0; wait $$base || result=$$?; cat $(SIGNOFF_OUT)/base.txt; \
+	failed=$$((failed + result)); \
+	if grep -q "^base: signoff FAILED" $(SIGNOFF_OUT)/base.txt; then failed=$$((failed + 1)); fi; \
 	echo "signoff: $$failed failed"; \
 	test "$$failed" = 0
 

@@ -133,7 +133,7 @@ command. Only its SIGNOFF PASS counts as signed off.
     make final            # extraction, ECO, flavour swap, fill, GDS and the hand-off views (about 33 min)
     make final ECO=0      # the same from the routed database, without the ECO
     make eco-final        # release 1.2: the patched copy, its synthesis, the cones, the ECO's layout, repair, fill and views (signoff-14: 62 min)
-    make signoff          # every stage of 1.1 and of the ECO, both sign-off configurations side by side, then the own checks on both layouts
+    make signoff          # every stage of 1.1, then the ECO built while 1.1's sign-off and own checks run; then the ECO's sign-off beside its own checks
     make eco-frozen RUN=  # writes the ECO's frozen table from a run's cell and net lists, to be committed
     make release          # the release bars on the layout that make signoff built, once its record is committed
     make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
