@@ -471,9 +471,15 @@ the frozen RTL that the documents had stated loosely.
        rises for exactly the clear's core cycle and falls in the next, and
        the documents give no port timing to aim at that. The ``crossing``
        run sweeps a first beat over twelve core cycles around a CLEAR and
-       checks that the rise then shows.
-     - Not covered: a scratch copy in which the update wins passed every
-       run, and stays listed as a weakness of the testbench
+       checks that the rise then shows. A proof on the patched
+       ``core_stats`` (``formal/prove.sh``, in CI) shows by k-induction
+       that the register reads 0 after any core cycle with the clear
+       pulse, whatever the fill, and otherwise takes the larger of its
+       value and the fill, and a copy in which the update wins fails it.
+     - Proof run prove-1 (the update-wins copy fails ``clear_wins``). The
+       testbench still passes that copy, and the proof takes the core-side
+       clear pulse as given, so the crossing and the read path rest on the
+       testbench runs that read QUEUE_PEAK
    * - Q9
      - The documents gave no cycle at which the fill changes, so an exact
        check of the workload's peak could not be written, and a read racing

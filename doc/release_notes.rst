@@ -221,10 +221,12 @@ AXI ports' delays in the SDC. None of the views is committed.
 
 - The limits of 1.1 (section 5) hold for 1.2 as well.
 - The testbench does not tell a CLEAR that wins over a same-cycle rise of
-  the queue fill from one that loses: a scratch copy of the RTL in which
-  the update wins passed every run (Horsham-SRDE design review, row Q8).
-  The priority shows at the ports only when the fill rises for exactly
-  the clear's core cycle and falls in the next.
+  the queue fill from one that loses: a copy of the RTL in which the
+  update wins passes every run (Horsham-SRDE design review, row Q8). The
+  priority shows at the ports only when the fill rises for exactly the
+  clear's core cycle and falls in the next. A proof on the register in
+  ``core_stats`` covers it and fails that copy (run prove-1), but it takes
+  the core-side clear pulse as given.
 - 1.2 was signed off with 1.1's stages kept from an earlier clean build
   (section 6.1); a single ``make signoff`` from a clean checkout that
   rebuilds both has not been run.

@@ -923,6 +923,13 @@ Run                QUEUE_PEAK check
 ``axi_reset``      unchanged across ``aresetn`` alone
 =================  ===================================================================
 
+The testbench cannot aim a CLEAR at the one core cycle of a rise, so a
+proof on the patched ``core_stats`` (``formal/prove.sh``) checks the
+register itself by k-induction. After the core reset or a core cycle with
+the clear pulse it reads 0, whatever the fill. Otherwise it takes the larger
+of its value and the fill, and bits 31:7 read 0. The same script runs the
+proof on a copy in which the update wins and fails unless that copy fails.
+
 The figures ``cycles_per_cell``, ``latency_cycles`` and ``step_cycles`` are
 held to 3,000, 5,400 and 70 cycles.
 

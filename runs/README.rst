@@ -128,6 +128,7 @@ qp-4        ECO          +26.5     0.0         +8.3       0         0      14,70
 qp-frz-2    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          table from qp-4's lists; 16 of 16 items pass
 signoff-14  sign-off     +26.5     0.0         +12.0      0         0      14,708       make signoff, both releases; PASS, PASS
 release-4   release      +26.5     0.0         +12.0      0         0      14,708       ECO configuration --release; PASS (30)
+prove-1     proof        n/a       n/a         n/a        n/a       n/a    n/a          QUEUE_PEAK proof PASS; update-wins copy fails
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad

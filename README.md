@@ -196,5 +196,8 @@ the ECO's `signoff run signoff/srde_queue_peak.toml --only lock,design,bench`
 on the patched copy (`make eco-bench`), the model's tests,
 synthesis and the flow through global placement, `signoff run --early` on
 the placed database, the floorplan and scan target check, the four-state
-reset check and the pin check's tests on small inputs. The layout stages after global placement take hours and run
+reset check and the pin check's tests on small inputs, and then
+`formal/prove.sh build/formal`, the proof that QUEUE_PEAK reads 0 after a
+core cycle with CLEAR whatever the fill, which also fails a copy in which
+the update wins. The layout stages after global placement take hours and run
 only in `make signoff`.
