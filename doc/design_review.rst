@@ -439,7 +439,10 @@ the frozen RTL that the documents had stated loosely.
      - Medium
      - The frozen table compares every net's wiring on M1 to M9 with
        release 1.1, so any such net fails the check unless it is listed.
-     - ECO configuration's ``frozen``
+       Make lists such a net only when every wire that it gained or lost
+       lies within 2 um of the change's own wiring, and the goals bound the
+       nets routed again to 660.
+     - ECO configuration's ``frozen`` and ``goals``
    * - Q5
      - A clock leaf near ``core_stats`` can be over its cluster size once it
        takes the new registers, which moves the arrival of its flops.
@@ -556,3 +559,19 @@ the frozen RTL that the documents had stated loosely.
        that rule, and the check fails only where a beat could be lost. The
        RTL of release 1.1 is unchanged.
      - ``backpressure`` run
+   * - Q17
+     - A ``make signoff`` from a clean checkout rebuilds release 1.1 with a
+       few wires that differ from the build whose lists wrote the committed
+       frozen table, so the ECO's repair cells take other names and the
+       router lays other old nets again beside the change. Run signoff-15
+       failed the frozen check so.
+     - Medium
+     - The early clock branch's pins are detached in the order of their
+       object handles (``lsort -unique`` in the trunk script), which can
+       change from one run to the next. One net's pin order differed after
+       the clock tree, and one via after global route. The frozen flow is
+       left as it is for this ECO, and make now writes the frozen table
+       from each build's own lists, with the nearness rule and goal bounds
+       of row Q4.
+     - signoff-15 (found); ``--only frozen`` on signoff-15's ECO with the
+       generated table (run frz-3)

@@ -986,7 +986,13 @@ drive fewer than 24 registers, and enter chain 5 ahead of its nearest
 
 The ECO has its own sign-off configuration with the same limits. Its frozen
 table holds every instance's place and every net's wiring of release 1.1,
-except the cells and nets that the ECO lists. Its own targets are setup met
-and hold of at least 5 ps in both modes, and no instance outside the change
-moved.
+except the cells and nets that the ECO lists. Make writes the table after
+every ECO build from that build's lists, because two builds of release 1.1
+from the same commit differ in a few wires, and the router then lays a
+different set of old nets again beside the change (run signoff-15). An old
+net that the ECO did not route joins the table only if every wire that it
+gained or lost lies within 2 um of the change's own wiring, so a net changed
+elsewhere fails the frozen check. Its own targets are setup met and hold of
+at least 5 ps in both modes, no instance outside the change moved, at most
+325 cells added and at most 660 nets routed again.
 

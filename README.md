@@ -112,7 +112,7 @@ freeze is kept (specification, section 10). Release 1.2 leaves `rtl/`,
 | `flow/` | ORFS synthesis settings and the Tcl stages: floorplan, grid, scan, placement, clock tree, global route, the clock trunk nets routed first, detailed route, extraction, ECO, fill, views |
 | `eco/` | release 1.2: the QUEUE_PEAK change as a patch, the script that applies it to a copy, the cone tracer and the ECO stages on the 1.1 database |
 | `scripts/` | grade set-up from the installed kit, the own checks, GDS streaming and hand-off views, layout picture |
-| `signoff/` | sign-off configurations of release 1.1 (`srde.toml`) and of the ECO (`srde_queue_peak.toml`, with its generated frozen table), shared settings, locked limits and open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations of release 1.1 (`srde.toml`) and of the ECO (`srde_queue_peak.toml`, whose frozen table make writes from each ECO build's lists), shared settings, locked limits and open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, run records and pictures |
 
@@ -134,10 +134,10 @@ command. Only its SIGNOFF PASS counts as signed off.
     make final ECO=0      # the same from the routed database, without the ECO
     make eco-final        # release 1.2: the patched copy, its synthesis, the cones, the ECO's layout, repair, fill and views (signoff-14: 62 min)
     make signoff          # every stage of 1.1, then the ECO built while 1.1's sign-off and own checks run; then the ECO's sign-off beside its own checks
-    make eco-frozen RUN=  # writes the ECO's frozen table from a run's cell and net lists, to be committed
     make release          # the release bars on the layout that make signoff built, once its record is committed
     make port-report      # worst setup and hold slack of each interface at SS and FF (a report for the integration notes)
     make ci               # what CI runs
+    formal/prove.sh DIR   # the QUEUE_PEAK proof on the patched core_stats and on a copy where the update wins
 
 The flow runs at 14 threads and `signoff` at 15 cores (`NUM_CORES` and
 `SIGNOFF_CORES` in the Makefile), since routing repeats exactly only at a
