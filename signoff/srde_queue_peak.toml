@@ -41,7 +41,7 @@ figure = "cells_moved"
 max    = 0
 
 # Bounds on the size of the change, since the frozen table takes its
-# names from the build: 295 cells were added and 599 and 603 nets routed
+# names from the build: 295 cells were added and 599 and 602 nets routed
 # again on two builds of 1.1 (qp-4 and signoff-15), and these bounds
 # leave about a tenth more.
 [[goal]]
