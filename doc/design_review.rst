@@ -574,4 +574,5 @@ the frozen RTL that the documents had stated loosely.
        from each build's own lists, with the nearness rule and goal bounds
        of row Q4.
      - signoff-15 (found); ``--only frozen`` on signoff-15's ECO with the
-       generated table (run frz-3)
+       generated table (run qp-frz-4) and the ECO configuration there
+       (run qp-sign-2)

@@ -249,7 +249,8 @@ Release 1.2 is signed off (run signoff-14: one ``make signoff`` in a fresh
 clone of commit ``a379c5a``, SIGNOFF PASS for both configurations and
 every own check passed on both layouts, and the ECO configuration's
 release bars passed on the same build, run release-4; Horsham-SRDE
-release notes, section 6). Its views are built by the same script into
+release notes, section 6). A rebuild from a clean checkout (signoff-15)
+can differ from it in a few wires near the change. Its views are built by the same script into
 ``build/queue_peak/views``, from the ECO's final database
 ``build/queue_peak/stages/7_final.odb``, and have the same set, names,
 pins, outline, supply pins and obstructions as those of 1.1; the pin check

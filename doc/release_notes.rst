@@ -138,8 +138,19 @@ signoff`` built from a clean checkout of ``8d14d34``; make kept them, since
 the content of their inputs is the same at ``a379c5a``, and built the ECO
 from nothing. The ECO's database came out the same file as that of run
 qp-4 (the same checksum), which built it on the same 1.1 database an hour
-earlier. A ``make signoff`` that rebuilds 1.1 as well in the same run has
-not been run for 1.2.
+earlier.
+
+Run signoff-15, one ``make signoff`` from a clean checkout of ``eff7a71``
+that built both releases, rebuilt 1.1 and passed it again (SIGNOFF PASS,
+held to signoff-13's record, every own check passed), but its ECO failed
+the frozen check alone: the rebuilt 1.1 differed from signoff-13's in a
+few wires, and the frozen table committed from qp-4's lists did not fit
+the ECO built on it. Make now writes the table from each build's own
+lists. On signoff-15's build, with the table written so by ``make eco-final``
+of commit ``2c2f4d6`` (every stage kept), ``signoff run
+signoff/srde_queue_peak.toml`` ended SIGNOFF PASS with 30 checks, the
+frozen check and the record check among them (run qp-sign-2). A ``make signoff`` from a clean checkout with that
+cure has not been run.
 
 The release bars of the ECO's configuration (``signoff run
 signoff/srde_queue_peak.toml --release``) then ran on signoff-14's build
@@ -228,5 +239,10 @@ AXI ports' delays in the SDC. None of the views is committed.
   ``core_stats`` covers it and fails that copy (run prove-1), but it takes
   the core-side clear pulse as given.
 - 1.2 was signed off with 1.1's stages kept from an earlier clean build
-  (section 6.1); a single ``make signoff`` from a clean checkout that
-  rebuilds both has not been run.
+  (section 6.1). The single ``make signoff`` from a clean checkout that
+  rebuilt both (signoff-15) failed the ECO's frozen check, and one with
+  the frozen table written from the build has not been run.
+- A rebuild of 1.1 from the same commit is not bit-exact: the early clock
+  branch's sinks can be connected in another order (Horsham-SRDE design
+  review, row Q17), so a rebuilt 1.2 can differ from the handed-over one
+  in a few wires near the change.

@@ -129,6 +129,12 @@ qp-frz-2    frozen only  n/a       n/a         n/a        n/a       n/a    n/a  
 signoff-14  sign-off     +26.5     0.0         +12.0      0         0      14,708       make signoff, both releases; PASS, PASS
 release-4   release      +26.5     0.0         +12.0      0         0      14,708       ECO configuration --release; PASS (30)
 prove-1     proof        n/a       n/a         n/a        n/a       n/a    n/a          QUEUE_PEAK proof PASS; update-wins copy fails
+signoff-15  sign-off     +26.7     0.0         +12.0      0         0      14,690       clean make signoff 4 h 7 min; 1.1 PASS
+                                                                                        (29), ECO 28 pass, frozen FAIL
+qp-frz-3    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          table from signoff-15's build; 15 of 16
+qp-frz-4    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          collinear wires joined; 16 of 16 pass
+qp-sign-2   sign-off     +26.7     0.0         +12.0      0         0      14,708       ECO on signoff-15's build, generated table;
+                                                                                        PASS (30)
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -141,5 +147,6 @@ to signoff-10, trunks-9 and syn-8 to signoff-11 the record signoff-11, and runs 
 release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
 release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
 qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2,
-signoff-14 and release-4 the record qp-4. Hold in the signoff-1 row is the worst of both modes at
+signoff-14 and release-4 the record qp-4, and runs signoff-15, qp-frz-3,
+qp-frz-4, qp-sign-2 and prove-1 the record signoff-15. Hold in the signoff-1 row is the worst of both modes at
 all corners.

@@ -11,24 +11,30 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 
 **Status: release 1.1 (run signoff-13) is signed off and handed over.
 Release 1.2, which adds the read-only register QUEUE_PEAK as a functional
-ECO on the 1.1 database, is signed off too (run signoff-14): one
-`make signoff` in a fresh clone of commit `a379c5a` ended SIGNOFF PASS
-for `signoff/srde.toml` (held to signoff-13's record, without
-`--record`) and for `signoff/srde_queue_peak.toml` (29 checks each, the
-frozen check among the ECO's), and every own check passed on both
-layouts; the ECO configuration's release bars passed on the same build
-(release-4).** That clone's build folder held the 1.1 stages of signoff-13,
-which `make signoff` built from a clean checkout of commit `8d14d34` and
-kept here, and make kept them because their inputs' content is the same
-at `a379c5a`; it built the whole ECO itself. A `make signoff` that also
-rebuilds 1.1 in the same run (1.1's stages took 3 h 13 min of
-signoff-13's 4 h 6 min, so about 5 h 27 min in all on this machine) has
-not been run: release 1.2 still lacks one `make signoff` from a clean
-checkout alone. `make signoff` builds the 1.1 database from the frozen RTL, testbench, constraints and
-flow, then builds the ECO from `eco/queue_peak.patch` applied to a copy
-under `build/queue_peak`. Setup and hold are met in both modes at SS, TT
-and FF: setup +26.6 ps and hold +12.0 ps in 1.1, setup +26.5 ps and hold
-+12.0 ps with the ECO.
+ECO on the 1.1 database, is signed off on the build of run signoff-14,
+whose `make signoff` in a fresh clone of commit `a379c5a` kept the 1.1
+stages of signoff-13's clean-checkout build and ended SIGNOFF PASS for
+`signoff/srde.toml` and `signoff/srde_queue_peak.toml` with every own
+check passed (release bars: release-4).** A `make signoff` from a clean
+checkout that builds both in one run (signoff-15, commit `eff7a71`, 4 h
+7 min) rebuilt 1.1 and passed it again, held to signoff-13's record, with
+every own check passed on both layouts, but the ECO failed the frozen
+check there. The rebuilt 1.1 differed from signoff-13's in a few wires,
+so the ECO's hold buffers took other names and the router laid other old
+nets again beside the change, and the committed frozen table, taken from
+a build on signoff-13's database, did not fit (`runs/signoff-15.rst`).
+Make now writes the table from each build's own lists, with a 2 um bound
+on old nets laid again beside the change. On signoff-15's build, with the table written so by `make eco-final` of
+commit `2c2f4d6` (every stage kept), the ECO configuration ended SIGNOFF
+PASS with 30 checks, the frozen check and the record check among them
+(run qp-sign-2). A `make
+signoff` from a clean checkout with this cure has not been run. Setup and
+hold are met in both modes at SS, TT and FF: setup +26.6 ps and hold
++12.0 ps in 1.1, setup +26.5 ps and hold +12.0 ps with the ECO.
+
+`make signoff` builds the 1.1 database from the frozen RTL, testbench,
+constraints and flow, then builds the ECO from `eco/queue_peak.patch`
+applied to a copy under `build/queue_peak`.
 
 The ECO (runs qp-4 and signoff-14, which built the same database) copied
 the cones of the 7 new and 7 changed registers (265 cells) from the
@@ -54,7 +60,7 @@ them at commit `a379c5a`:
 | Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | signoff-14 |
 | Instances of 1.1 moved | none | 0 moved, 0 resized | signoff-14 (`frozen`, `goals`) |
 | Cells added or removed, nets routed again | as few as the change needs | 295 added (265 cone cells, 7 registers, 21 repeaters, 2 hold buffers), 120 removed, 599 nets (35 of them old nets beside the change) | signoff-14 (`goals`), qp-4 |
-| Frozen table | every other place and wire as in 1.1 | all 16 items pass, with every listed name matching a change | signoff-14 (`frozen`) |
+| Frozen table | every other place and wire as in 1.1 | all 16 items pass, with every listed name matching a change | signoff-14 (`frozen`, table from qp-4's lists); on signoff-15's rebuilt 1.1 only with the table written from its own build (qp-frz-4) |
 | Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps (an old pin of 1.1) | signoff-14 |
 | Own checks on the ECO | pass | clock report at every corner and mode (worst clock slew 54.9 ps, core_clk skew 47.2 ps, axi_clk 9.7 ps at SS), trunk layers 0 of 115 below M6 (routed and final), final floorplan (52.61%, SLVT 0.13%), scan flush (chain 5 of 1,589 flops), four-state reset with QUEUE_PEAK reading 0: all pass | signoff-14 |
 
@@ -161,19 +167,24 @@ with the 1.1 stages kept, took 2 h 14 min: the ECO 62 min (synthesis
 344 s, layout 1,271 s, repair 1,155 s, views 804 s), both `signoff` runs
 side by side 46 min, and the own checks on both layouts 26 min; its ECO
 database was the same file as qp-4's, built an hour before at the same
-thread count. A `make signoff` that also rebuilds 1.1 would add 1.1's
-stages, 3 h 13 min at signoff-13's pace (its 4 h 6 min less its
-`signoff` run and own checks), about 5 h 27 min in all against the
-5 h 30 min aimed at; the ECO's layout and repair, each with a detailed
-route of the whole block, take 40 of the ECO's 62 min.
+thread count. Run signoff-15, a `make signoff` from a clean checkout that
+built both, took 4 h 7 min against the 5 h 30 min aimed at: 1.1's stages
+2 h 21 min (synthesis 344 s, placement 1,954 s, clock tree 377 s, global
+route 682 s, trunk stage 721 s, detailed route 2,063 s, ECO 1,253 s,
+views 11 min), then the ECO 70 min with 1.1's `signoff` run (39 min at 8
+jobs) and own checks (11 min) beside it, then the ECO's `signoff` run
+(36 min at 12 jobs) with its own checks (12 min) beside it. The ECO's
+layout and repair, each with a detailed route of the whole block, take
+48 of the ECO's 70 min.
 
 Each stage saves its database in `build/srde/stages` (the ECO's in
 `build/queue_peak/stages`) and reruns only when the content of its script,
 its input database or the constraints change. `make signoff` runs
 `signoff run signoff/srde.toml` without `--record`, so that its record
-check holds the rebuilt 1.1 database to signoff-13's figures, and
-`signoff run signoff/srde_queue_peak.toml --record` beside it, and then
-the project's own checks on both layouts, which cover what the command
+check holds the rebuilt 1.1 database to signoff-13's figures, and then
+the project's own checks on 1.1, while it builds the ECO; then it runs
+`signoff run signoff/srde_queue_peak.toml --record` and the own checks on
+the ECO's layout side by side. The own checks cover what the command
 does not measure:
 
 | Check | Target | Script |
