@@ -135,6 +135,7 @@ qp-frz-3    frozen only  n/a       n/a         n/a        n/a       n/a    n/a  
 qp-frz-4    frozen only  n/a       n/a         n/a        n/a       n/a    n/a          collinear wires joined; 16 of 16 pass
 qp-sign-2   sign-off     +26.7     0.0         +12.0      0         0      14,708       ECO on signoff-15's build, generated table;
                                                                                         PASS (30)
+release-5   release      +26.7     0.0         +12.0      0         0      14,708       ECO --release on signoff-15's build; PASS (30)
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -148,5 +149,5 @@ release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
 release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
 qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2,
 signoff-14 and release-4 the record qp-4, and runs signoff-15, qp-frz-3,
-qp-frz-4, qp-sign-2 and prove-1 the record signoff-15. Hold in the signoff-1 row is the worst of both modes at
+qp-frz-4, qp-sign-2, release-5 and prove-1 the record signoff-15. Hold in the signoff-1 row is the worst of both modes at
 all corners.

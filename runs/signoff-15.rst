@@ -1,6 +1,6 @@
-=====================================================================
-Runs signoff-15, qp-frz-3, qp-frz-4, qp-sign-2 and prove-1
-=====================================================================
+===============================================================================
+Runs signoff-15, qp-frz-3, qp-frz-4, qp-sign-2, release-5 and prove-1
+===============================================================================
 
 Run signoff-15 is the first ``make signoff`` that built release 1.1 and
 the QUEUE_PEAK ECO on it from a clean checkout in one run. Release 1.1
@@ -160,6 +160,11 @@ passed on this ECO database in signoff-15 (the table does not enter
 them). The CI rehearsal of ``2c2f4d6`` in a fresh clone with an empty
 HOME passed its 8 steps and the proof in 17 min.
 
+Run release-5: ``signoff run signoff/srde_queue_peak.toml -j 15
+--release`` on the same build folder at commit ``6113028``, 01:30 to
+02:03, ended SIGNOFF PASS with 30 checks passed, the record check finding
+the 18 main figures within 2% of signoff-14's rows.
+
 Run prove-1
 ===========
 
@@ -185,7 +190,6 @@ AXI side and the read path through ``axi_regs`` rest on the testbench.
 What was not run
 ================
 
-A ``make signoff`` from a clean checkout of a commit that holds the cure,
-and the release bars of the ECO's configuration on signoff-15's build.
+A ``make signoff`` from a clean checkout of a commit that holds the cure.
 The ECO's rows that signoff-15's ``--record`` wrote were not committed,
 since that run failed; ``runs/signoff.csv`` keeps signoff-14's.

@@ -27,7 +27,7 @@ Make now writes the table from each build's own lists, with a 2 um bound
 on old nets laid again beside the change. On signoff-15's build, with the table written so by `make eco-final` of
 commit `2c2f4d6` (every stage kept), the ECO configuration ended SIGNOFF
 PASS with 30 checks, the frozen check and the record check among them
-(run qp-sign-2). A `make
+(run qp-sign-2), and its release bars passed there too (release-5). A `make
 signoff` from a clean checkout with this cure has not been run. Setup and
 hold are met in both modes at SS, TT and FF: setup +26.6 ps and hold
 +12.0 ps in 1.1, setup +26.5 ps and hold +12.0 ps with the ECO.
