@@ -149,7 +149,8 @@ the ECO built on it. Make now writes the table from each build's own
 lists. On signoff-15's build, with the table written so by ``make eco-final``
 of commit ``2c2f4d6`` (every stage kept), ``signoff run
 signoff/srde_queue_peak.toml`` ended SIGNOFF PASS with 30 checks, the
-frozen check and the record check among them (run qp-sign-2). A ``make signoff`` from a clean checkout with that
+frozen check and the record check among them (run qp-sign-2), and its
+release bars passed on the same build (run release-5). A ``make signoff`` from a clean checkout with that
 cure has not been run.
 
 The release bars of the ECO's configuration (``signoff run
