@@ -95,10 +95,12 @@ each.
        snapshot output delay leaves, ``snap_ready`` misses by about 106 ps.
      - Low
      - The port budgets are derived in the specification (section 13.2).
-       Against the mean arrival, which the limits use, about 200 ps of slack
-       remains. The tree is planned for about 300 ps with the port registers
-       near the mean.
-     - Port-budget items of routed timing at SS and FF
+       The snapshot port is counted from the clock pin, as the limits count
+       it (C3). Its registers sit on an early branch of the tree (C4), and
+       ``snap_ready`` comes from a register of its own (C1), so it met with
+       +48.8 ps from the pin at SS in signoff-13.
+     - ``snap_ready`` port item of the sign-off timing at SS, counted from
+       the clock pin (signoff-13)
    * - R9
      - K1 e = 0 for e = (0, 0, 0, 0, 1, -1, 1, -1)/2, the steering vector at
        Doppler pi. A source there makes det(M1) zero, both roots collapse to
@@ -115,13 +117,15 @@ each.
        Counting from the mean clock arrival cancels the insertion and hides a
        miss of at least 58 ps on ``snap_ready`` at 300 ps of insertion.
      - Medium
-     - Open. The limits use the mean-arrival reference, and the
-       specification states both budgets and the miss (section 13.2). The
-       proposed fix constrains the snapshot ports from the clock pin, plans
-       their registers at about 200 ps of insertion and fixes input hold
-       against that insertion.
-     - Snapshot ports timed from the clock pin in routed timing at SS, listed
-       as open
+     - The snapshot ports are constrained from the clock pin (C3), as the
+       limits count them. Their registers hang on an early branch planned
+       for about 230 ps of insertion (C4), ``snap_ready`` comes from a
+       register of its own (C1), and hold buffers on each input cover the
+       fast-corner insertion. In signoff-13 ``snap_ready`` had +48.8 ps from
+       the pin at SS and the inputs +37.5 ps of setup at SS and +23.2 ps of
+       hold at FF.
+     - Snapshot ports timed from the clock pin in the sign-off timing at SS
+       and FF, and ``make port-report`` for the inputs (signoff-13)
    * - R11
      - The requirement puts every trunk segment from the root to the last
        buffer level on M6-M7. The plan held only the H-tree there and left
@@ -139,10 +143,11 @@ each.
        after an earlier cell entered stage C left about 5,930 cycles later.
      - High
      - The V pass of a step overlaps the next step's pivot reads and angle
-       calculation, so steps repeat about every 49 cycles and each spans 65.
+       calculation, so steps repeat every 48 cycles and each spans 64.
        Stage C takes about 2,100 cycles and the latency behind a busy stage C
-       is about 4,620. The 5,400 bound holds whenever no other cell waits for
-       stage B.
+       is about 4,620. A cell whose last beat arrives while an earlier cell
+       is still in stage B takes up to about 5,650 cycles, which the
+       requirement allows, because its queue was not empty.
      - ``latency`` run in both cases, ``step_cycles`` and
        ``cycles_per_cell`` from the ``workload`` run
    * - R13

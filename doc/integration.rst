@@ -108,10 +108,15 @@ The slack below is the worst over the paths that start or end at each
 interface's ports, in the functional mode, from the final database and its
 extracted parasitics (``make port-report`` on the signoff-13 layout): setup
 at the slow corner with the setup aging derate, hold at the fast corner
-with the hold aging derate.
+with the hold aging derate. Every slack in the table, and the release 1.2
+figures after it, is an *estimate for memory paths*: the fakeram macros
+have only a typical timing view (0.7 V, 25 C), used at every corner with
+the 10% derate of section 1, and any path into or out of them is timed
+on it.
 
 ==================  =====  ======  ========================  ===============  ============  ===========
 Interface           Ports  Edge    Outside budget            Counted from     Setup at SS   Hold at FF
+                                                                              (estimate)    (estimate)
 ==================  =====  ======  ========================  ===============  ============  ===========
 Snapshot inputs     115    west    765 ps, hold 0 ps         ``clk`` pin      +37.5 ps      +23.2 ps
 ``snap_ready``      1      west    765 ps                    ``clk`` pin      +48.7 ps      +153.8 ps
@@ -169,7 +174,7 @@ Hold inside the block is repaired with a 12 ps margin in the flow. Flat
 timing at a top has read hold inside a block 4 to 6 ps worse than the block
 alone, so the block keeps at least 5 ps at its own sign-off in both modes:
 +12.0 ps in scan shift and +12.0 ps in the functional mode at FF
-in run signoff-13.
+in run signoff-13, an *estimate for memory paths* as in section 3.
 
 5 Resets
 ========

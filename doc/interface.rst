@@ -116,8 +116,11 @@ take every beat that can still arrive, counting a beat that a ready of 1 in
 the cycle before admits. It can therefore fall while ``snap_valid`` is 1, and
 the beat is then held by the sender. While one first beat waits in the skid
 register for a free slot, ``snap_ready`` can still rise for single cycles to
-admit one more beat, and it stays 0 once two beats wait. A cell takes a slot at its first beat and
-frees it when its result beat is accepted, and the queue holds 64 cells.
+admit one more beat, and it stays 0 once two beats wait. While a slot is
+free and no beat waits in the skid register, ``snap_ready`` is 1, except for
+one cycle after a first beat that closes an open cell. A cell takes a slot
+at its first beat and frees it when its result beat is accepted, and the
+queue holds 64 cells.
 
 2.2 Sample packing
 ------------------
@@ -256,32 +259,32 @@ by a cell when it enters the Jacobi stage.
 
 The STATUS fields are listed below.
 
-=====  =============  ==================================
+=====  =============  ================================================================
 Bits   Field          Content
-=====  =============  ==================================
+=====  =============  ================================================================
 6:0    queue fill     slots held, 0 to 64
 7      reserved       0
-8      busy           1 while any cell is in the block
+8      busy           1 while any cell, or a stray beat not yet discarded, is in the block
 9      core in reset  1 while the core logic is in reset
 31:10  reserved       0
-=====  =============  ==================================
+=====  =============  ================================================================
 
 The counters are 32 bits wide and wrap. They, STEP_MAX and QUEUE_PEAK are
 kept in the core domain, updated in every core cycle, cleared by the core
 reset and by CLEAR, and read over the synchronous crossing. ``aresetn`` alone
 leaves them as they are. Their events are listed below.
 
-==============  ===================================================
+==============  ==================================================================
 Register        Counts or holds
-==============  ===================================================
-CELLS_IN        cells opened by a first beat
+==============  ==================================================================
+CELLS_IN        cells opened by a first beat, counted when the beat takes its slot
 CELLS_OUT       result beats accepted
 FRAMING_ERRORS  cells flagged, once each
 UNRESOLVED      result beats accepted with bit 114 set
 STEP_MAX        the largest step span since the core reset or CLEAR
 STRAY_BEATS     stray beats taken and discarded
 QUEUE_PEAK      the largest queue fill since the core reset or CLEAR
-==============  ===================================================
+==============  ==================================================================
 
 QUEUE_PEAK bits 6:0 hold the largest value of the STATUS queue fill seen in
 any core cycle since the core reset or the last CLEAR, 0 to 64, and bits 31:7
@@ -297,9 +300,9 @@ the counters, QUEUE_PEAK is defined from the first core reset on.
 ----------
 
 A write needs one AW and one W transfer, which may arrive in either order or
-together. The write takes place when both have been taken, and ``axi_bvalid``
-follows. At most one write is outstanding, so no further AW or W is taken
-until the B transfer is done. A read takes one AR transfer and answers with
+together. The write takes place one ``aclk`` cycle after the later of the two
+transfers, at the edge that raises ``axi_bvalid``. At most one write is
+outstanding, so no further AW or W is taken until the B transfer is done. A read takes one AR transfer and answers with
 one R transfer, and at most one read is outstanding. ``axi_wstrb`` is applied
 byte by byte on RW registers, and a byte with its strobe at 0 keeps its value.
 A CLEAR needs strobe bit 0. The master must hold each valid, address and data
@@ -334,8 +337,9 @@ below. Where the outcome is free, the testbench accepts either.
      - Free. The read returns the value before or after the update.
    * - Any register
      - AXI read and AXI write in the same cycle
-     - Independent. A read of the register being written returns the old
-       value.
+     - Independent. A read returns the value before its AR transfer edge,
+       so a read whose AR is taken at or before the edge where a write takes
+       place returns the old value.
    * - Write channels
      - AW and W
      - Free order, or together. The write waits for both.

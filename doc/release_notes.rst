@@ -53,15 +53,23 @@ constraints not at all:
 Run signoff-13 took 4 h 6 min for ``make signoff`` at 14 threads, of
 which 37 min were ``signoff run --record`` at 15 cores.
 
+The memory macros ``fakeram_256x64`` and ``fakeram7_64x28`` have one timing
+view only, typical at 0.7 V and 25 C, which the constraints use at every
+corner with a 10% cell derate. The timing figures marked *estimate for
+memory paths* rest on it wherever a path starts or ends at a macro.
+
 ==================================  ==========================================
 Item                                signoff-13
 ==================================  ==========================================
 Setup, 1,176 ps at SS with aging    +26.6 ps (func SS), met at SS, TT and FF
-                                    in both modes
-Hold at FF with aging               +12.0 ps in both modes
-``snap_ready`` from the clock pin   +48.8 ps at SS
+                                    in both modes; *estimate for memory
+                                    paths*
+Hold at FF with aging               +12.0 ps in both modes; *estimate for
+                                    memory paths*
+``snap_ready`` from the clock pin   +48.8 ps at SS; *estimate for memory
+                                    paths*
 Snapshot inputs from the clock pin  setup +37.5 ps at SS, hold +23.2 ps
-                                    at FF
+                                    at FF; *estimate for memory paths*
 Clock slew, insertion, skew         54.9 ps; core_clk 206.5 to 253.8 ps,
                                     skew 47.3 ps; axi_clk 223.3 to 232.9 ps
                                     (SS, own clock report)
@@ -190,11 +198,15 @@ release-4).
 Item                                1.2 (signoff-14)
 ==================================  ==========================================
 Setup, 1,176 ps at SS with aging    +26.5 ps (func SS), met at SS, TT and FF
-                                    in both modes
-Hold at FF with aging               +12.0 ps in both modes; the goal is 5 ps
+                                    in both modes; *estimate for memory
+                                    paths* (section 3)
+Hold at FF with aging               +12.0 ps in both modes; the goal is 5 ps;
+                                    *estimate for memory paths*
 Data slew                           0 pins over at SS, TT and FF, worst
                                     114.8 ps at FF (a pin of 1.1)
-Clock slew, skew                    CLOCKLINE
+Clock slew, skew                    54.9 ps worst clock slew; core_clk skew
+                                    47.2 ps, axi_clk 9.7 ps (SS, own clock
+                                    report)
 Static IR drop                      1.22% at 84.5 mW at TT
 Routing, DRC, LVS                   0 markers, clean, clean
 Equivalence, gate simulation        pass, against the patched RTL, on the

@@ -33,7 +33,7 @@ Cycles per cell, sustained                     3,000 at most      about 2,100
 Cells per second at 850 MHz                    283,000 at least   about 405,000
 Latency from last beat, empty queue            5,400 cycles       about 3,550 cycles
 Latency from last beat, behind a busy stage C  5,400 cycles       about 4,620 cycles
-Jacobi step span                               70 cycles at most  65 cycles
+Jacobi step span                               70 cycles at most  64 cycles
 Sweeps per cell                                6                  6
 =============================================  =================  ==================
 
@@ -58,7 +58,7 @@ covariance entry a cycle. Stage C takes about 2,100 cycles (section 5.4), so
 it sets the throughput at one cell every 2,100 cycles, or about 405,000 cells
 a second. With one unit, stage B would take 2,052 cycles and each rotation
 pass 32 cycles, so a step would exceed 70 cycles. One unit is therefore not
-legal. With three units, stage B takes 684 cycles and each pass 11 cycles.
+legal. With three units, stage B takes 684 cycles and each pass 12 cycles.
 
 A cell keeps its queue slot until its result beat has been accepted, so the
 queue is empty only when no earlier cell is anywhere in the block. A stage
@@ -67,8 +67,9 @@ passes its cell on only when the next stage has taken the previous one.
 2.1 Latency
 -----------
 
-The latency is counted from the edge that takes the cell's last beat to the
-edge that takes its result beat, with ``res_ready`` held high. It is derived below
+The latency is counted from the edge that takes the cell's last beat, or,
+for a cell that a first beat closes, from the edge that takes that beat, to
+the edge that takes its result beat, with ``res_ready`` held high. It is derived below
 for a cell into an empty queue and for a cell whose last beat arrives just
 after an earlier cell entered stage C.
 
@@ -86,10 +87,10 @@ Total, about                                3,550        4,620
 ==========================================  ===========  =====================
 
 Both figures are under the 5,400-cycle bound, with margins of about 1,850 and
-780 cycles. The bound holds for any cell that finds no other cell waiting
-for stage B. A cell queued behind a cell that is still waiting for stage B
-can take longer. The requirement allows this, because that cell's queue was
-not empty.
+780 cycles. A cell whose last beat arrives while an earlier cell is still
+in stage B also waits for the rest of that stage and for the earlier cell's
+stage C, and takes up to about 5,650 cycles (about 4,600 with three units).
+The requirement allows this, because that cell's queue was not empty.
 
 3 Queue
 =======
@@ -253,26 +254,31 @@ Cycle     Work
 13 to 28  row pass of A, 32 element-pair rotations on two units
 29 to 44  column pass of A, 32 rotations
 45 to 60  column pass of V, 32 rotations
-48        last write of A
-49        first pivot read of the next step
-64        last write of V, end of the step span
+47        last write of A
+48        first pivot read of the next step
+63        last write of V, end of the step span
 ========  ==========================================================
 
 The budget of the first 13 cycles is one read cycle and 12 cycles of angle
-latency. Each pass takes 32 / 2 = 16 cycles, and the rotation pipeline adds
-4 cycles before the last write. The column pass of A reads the rows in the
+latency. Each pass takes 32 / 2 = 16 cycles, and an element pair read in
+cycle n is written in cycle n + 3. The column pass of A reads the rows in the
 order in which the row pass wrote them, so that no read overtakes a write
-still in the pipeline. The next step's row pass starts at cycle 49 + 13 = 62,
+still in the pipeline. The next step's row pass starts at cycle 48 + 13 = 61,
 after the V pass has issued its last rotation at cycle 60, so the units are
 never shared.
 
-A step therefore spans 65 cycles from its first pivot read to its last
-rotated write, against the limit of 70, and steps repeat every 49 cycles.
-The span of each step is measured and reported to ``core_stats`` as
-``step_span``, and the longest is read from STEP_MAX.
+A step therefore spans 64 cycles from its first pivot read to its last
+rotated write, both included, against the limit of 70, and steps repeat
+every 48 cycles. With three units a unit owns up to three rows, so each
+pass takes 4 x 3 = 12 cycles, steps repeat every 40 cycles and a step spans
+52. The span of each step is measured and reported to ``core_stats`` as
+``step_span``, and the longest is read from STEP_MAX: 64 with two units and
+52 with three.
 
-Stage C takes 41 x 49 + 65 = 2,074 cycles for the 42 steps. The load and the
-eigenpair hand-off add about 25, so stage C takes about 2,100 cycles.
+Stage C takes 41 x 48 + 64 + 1 = 2,033 cycles from the load to the hand-off
+for the 42 steps (41 x 40 + 52 + 1 = 1,693 with three units). Stage D then
+reads the columns of V that it needs before it releases the engine, so
+stage C holds a cell for about 2,100 cycles.
 
 5.5 Hand-off
 ------------
@@ -453,8 +459,10 @@ The effect of each reset alone is listed below.
        counters, and QUEUE_PEAK (from release 1.2)
 
 Beats of a cell that a core reset interrupted and that arrive after it
-without ``snap_first`` are stray beats. A cell that enters stage C during or
-after an AXI reset samples the reset values of NOISE_FLOOR and MAX_SOURCES.
+without ``snap_first`` are stray beats. A cell that enters stage C after the
+fourth ``aclk`` edge that follows the fall of ``aresetn`` samples the reset
+values of NOISE_FLOOR and MAX_SOURCES. Before that edge the values sampled
+are free.
 
 9.3 Minimum reset length
 ------------------------

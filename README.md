@@ -30,7 +30,8 @@ PASS with 30 checks, the frozen check and the record check among them
 (run qp-sign-2), and its release bars passed there too (release-5). A `make
 signoff` from a clean checkout with this cure has not been run. Setup and
 hold are met in both modes at SS, TT and FF: setup +26.6 ps and hold
-+12.0 ps in 1.1, setup +26.5 ps and hold +12.0 ps with the ECO.
++12.0 ps in 1.1, setup +26.5 ps and hold +12.0 ps with the ECO (estimates
+for the memory paths, as the next section says).
 
 `make signoff` builds the 1.1 database from the frozen RTL, testbench,
 constraints and flow, then builds the ECO from `eco/queue_peak.patch`
@@ -51,13 +52,20 @@ the cause and the cure.
 
 ## Targets and results
 
+Both memory macros, `fakeram_256x64` and `fakeram7_64x28`, have one timing
+view only, typical at 0.7 V and 25 C. The constraints use it at the slow
+and the fast corner with a 10% cell derate (the setup aging derate added
+at the slow corner) and take its setup and hold times as given, so every
+path into or out of the ten macros is timed on it. The timing figures
+below are marked *estimate for memory paths* for that reason.
+
 The ECO's own targets, as the `make signoff` of run signoff-14 measured
 them at commit `a379c5a`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup in both modes | met | +26.5 ps (func SS) | signoff-14 |
-| Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF) | signoff-14 |
+| Setup in both modes | met | +26.5 ps (func SS), *estimate for memory paths* | signoff-14 |
+| Hold in both modes | 5 ps at least | +12.0 ps (func and scan_shift FF), *estimate for memory paths* | signoff-14 |
 | Instances of 1.1 moved | none | 0 moved, 0 resized | signoff-14 (`frozen`, `goals`) |
 | Cells added or removed, nets routed again | as few as the change needs | 295 added (265 cone cells, 7 registers, 21 repeaters, 2 hold buffers), 120 removed, 599 nets (35 of them old nets beside the change) | signoff-14 (`goals`), qp-4 |
 | Frozen table | every other place and wire as in 1.1 | all 16 items pass, with every listed name matching a change | signoff-14 (`frozen`, table from qp-4's lists); on signoff-15's rebuilt 1.1 only with the table written from its own build (qp-frz-4) |
@@ -71,9 +79,9 @@ measured figure and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +26.6 ps (func SS), extracted parasitics | signoff-13 |
-| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +12.0 ps (func and scan_shift FF) | signoff-13 |
-| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +48.8 ps at SS; inputs setup +37.5 ps at SS, hold +23.2 ps at FF | signoff-13 (`make port-report` for the inputs) |
+| Core clock at SS, 0.63 V, 100 C with aging | 1,176 ps | setup met in both modes at SS, TT and FF, worst +26.6 ps (func SS), extracted parasitics, *estimate for memory paths* | signoff-13 |
+| Hold at FF with aging | 0 ps, and 5 ps kept for a top's flat timing | met in both modes at SS, TT and FF, worst +12.0 ps (func and scan_shift FF), *estimate for memory paths* | signoff-13 |
+| Snapshot port, counted from the clock pin | 765 ps outside, 376 ps inside | snap_ready +48.8 ps at SS; inputs setup +37.5 ps at SS, hold +23.2 ps at FF; *estimate for memory paths* | signoff-13 (`make port-report` for the inputs) |
 | Cycles per cell, sustained | 3,000 | 2,083 | bench `workload` |
 | Latency into an empty queue | 5,400 cycles | 3,557 | bench `latency` |
 | Latency behind a cell in Jacobi | 5,400 cycles (no other cell waiting) | 4,555 | bench `latency` |
