@@ -318,7 +318,7 @@ eco-bench: eco-tree
 
 # ── Checks ────────────────────────────────────────────────────────────
 
-.PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x port-report clock-report clock-layers-routed clock-layers check-final scan-flush signoff
+.PHONY: bench early check-floorplan early-gpl check-gpl model-test script-test reset-x port-report clock-report clock-layers-routed clock-layers check-final scan-flush wire-rules signoff
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 
@@ -342,6 +342,7 @@ CLOCK_DB   ?= $(STAGES)/6_final.odb
 CLOCK_SPEF ?= $(WORK)/views/srde_slow.spef
 ROUTED_DB  ?= $(STAGES)/5_2_route.odb
 VIEWS      ?= $(WORK)/views
+GDS        ?= $(STAGES)/6_final.gds
 RESET_X    ?= $(BUILD)/reset_x design.json tests/reset_x_tb.sv
 # Every corner and mode is reported, and the target fails at the end if
 # any of them missed.
@@ -378,16 +379,24 @@ check-final:
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py $(VIEWS)/srde.v --work $(dir $(VIEWS))scan_flush
 
+# Bends on M4-M7 and gaps at short edges on M2-M7, on the whole GDS:
+# sign-off's deck reads only some windows of this die, leaves the
+# adjacent-track tip rules of M4-M7 unjudged, and reports no gap at a
+# short edge on M2 and M3.
+wire-rules:
+	$(PYTHON) scripts/wire_rules.py $(GDS) --out $(GDS:.gds=_wire_rules.txt)
+
 reset-x:
 	scripts/reset_x_check.sh $(RESET_X)
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
-# The project's own pin check on small inputs written by the test: it
-# passes a consistent set and fails each kind of disagreement.
+# The project's own pin check and wire rule measurement on small inputs
+# written by the tests: each passes a consistent set and fails each kind
+# of disagreement or miss.
 script-test:
-	$(PYTHON) -m pytest -q tests/test_check_pins.py
+	$(PYTHON) -m pytest -q tests/test_check_pins.py tests/test_wire_rules.py
 
 # The whole sign-off of release 1.1 and of the ECO. Once 1.1 is built,
 # its sign-off and then its own checks run in the background while make
@@ -403,9 +412,9 @@ SIGNOFF_FLAGS    ?=
 BASE_SIGNOFF_CORES ?= 8
 QP_SIGNOFF_FLAGS ?= --record
 QP_SIGNOFF_CORES ?= 12
-OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x
+OWN_CHECKS = clock-report clock-layers-routed clock-layers check-final scan-flush reset-x wire-rules
 QP_OWN = CLOCK_DB=$(QP_STAGES)/7_final.odb CLOCK_SPEF=$(QP)/views/srde_slow.spef \
-         ROUTED_DB=$(QP_STAGES)/7_1_route.odb VIEWS=$(QP)/views \
+         ROUTED_DB=$(QP_STAGES)/7_1_route.odb VIEWS=$(QP)/views GDS=$(QP_STAGES)/7_final.gds \
          RESET_X="$(QP)/reset_x $(QP)/design.json $(QP)/tree/tests/reset_x_tb.sv"
 
 # $(call own_checks,VARIABLES,FOLDER,LABEL): the own checks in turn, each

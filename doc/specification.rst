@@ -687,14 +687,26 @@ to M1 to M7. The straps are listed below.
 Layer  Width (um)  Pitch (um)  Direction   Note
 =====  ==========  ==========  ==========  ===================================
 M1/M2  0.018       0.54        row         rails on every row
-M5     0.12        5.4         vertical    VDD and VSS 0.072 um apart
+M5     0.12        5.4         vertical    VDD and VSS 0.072 um apart, offset 0.309 um
 M8     1.0         10.8        horizontal  via stacks to M5, at most 7 cuts
 M9     1.0         21.6        vertical    block supply pins with M8
 =====  ==========  ==========  ==========  ===================================
 
 Each stack from M5 to M8 has at most seven cuts in a column, which keeps
 its M6 and M7 pads at 0.52 um, below the 640 nm maximum M6 width. The
-header memories stand 0.96 um apart, so that no access wire to the lower
+grid stage lays one M6 rectangle over both vias of each such stack, since
+the M5-M6 via's M6 (46 x 522 nm) and the M6-M7 via's (54 x 500 nm) alone
+cross into a shape that bends, which M6 may not do (M6.AUX.3).
+
+Each stack from the M2 rails to M5 has an M3 pad 90 nm wide and 34 nm
+high, whose 34 nm ends need 25 nm to an M3 wire (M3.S.2, an edge of 36 nm
+or less against a longer one); the router keeps only M3's 18 nm. The M5
+offset of 0.309 um puts each pad's centre 12 nm (VSS) or 24 nm (VDD) past
+an M3 track, so that no 18 nm track wire can run 18 to 25 nm from a pad's
+end: wires on nearer tracks are too close for the router, and the next
+track out lies 30 nm or more from the end.
+
+The header memories stand 0.96 um apart, so that no access wire to the lower
 edge of one meets the other's obstruction.
 
 Static IR drop is held to 2% per rail, counted from the block's M8 and M9
@@ -733,8 +745,9 @@ each header memory, once the grid is drawn (``flow/header_straps.tcl``):
   as that allows (one of each net over ``queue/header_low``; the core
   straps already cross ``queue/header_high``);
 - the core grid's M5-M8 via stack at every new crossing of M5 and M8
-  straps over the memory, and its M8-M9 via where an M9 strap of the net
-  crosses a new M8 strap.
+  straps over the memory, with the M6 rectangle over both vias that the
+  grid stage lays on each core stack, and its M8-M9 via where an M9 strap
+  of the net crosses a new M8 strap.
 
 Every via is a copy of the via that the grid stage drew at the same kind
 of crossing. In runs eco-3 and swap-1 the same straps were added to the

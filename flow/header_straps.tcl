@@ -18,11 +18,12 @@
 #     wide and 1 um from any other M8 strap, as in the core grid;
 #   - the core grid's M5-M8 via stack on every crossing of its M5 and M8
 #     straps over the memory that has none, and its M8-M9 via where an M9
-#     strap of the net crosses a new M8 strap.
+#     strap of the net crosses a new M8 strap, with the M6 pad that
+#     pdngen lays over each core stack.
 # Every via is the via that pdngen drew at the same kind of crossing in
 # the core or memory grid, so the new cuts keep the spacing that the
-# deck passed there. The procedure returns the new shapes as
-# {layer xMin yMin xMax yMax}.
+# deck passed there. The procedure returns the new straps and pads (not
+# the vias) as {layer xMin yMin xMax yMax}.
 
 proc header_straps_via {block name} {
   set via [$block findVia $name]
@@ -30,6 +31,32 @@ proc header_straps_via {block name} {
     utl::error FLW 951 "The grid has no via $name to copy."
   }
   return $via
+}
+
+# The bounding box {xMin yMin xMax yMax} of the given vias' shapes on
+# one layer, about the via's origin: the V5 via's M6 is 46 x 522 nm and
+# the V6 via's 54 x 500 nm, which alone cross into an M6 shape that bends.
+proc header_straps_pad {vias layer} {
+  set pad {}
+  foreach via $vias {
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$pad eq ""} {
+        set pad $shape
+      } else {
+        lassign $pad a b c d
+        lassign $shape e f g h
+        set pad [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
+      }
+    }
+  }
+  if {$pad eq ""} {
+    utl::error FLW 958 "The stack's vias have no $layer shape."
+  }
+  return $pad
 }
 
 # Straps of one net and layer as {low high lowSpan highSpan}: for a
@@ -62,6 +89,8 @@ proc header_straps {block} {
   set v89 [header_straps_via $block via8_9_1000_1000_9_9_114_114]
   set m5 [$tech findLayer M5]
   set m8 [$tech findLayer M8]
+  set m6 [$tech findLayer M6]
+  set pad6 [header_straps_pad [list $v56 $v67] M6]
   set pitch5 [expr {round(1.08 * $dbu)}]
   set half5 [expr {round(0.06 * $dbu)}]
   set half8 [expr {round(0.5 * $dbu)}]
@@ -208,9 +237,12 @@ proc header_straps {block} {
           foreach via [list $v56 $v67 $v78] {
             odb::dbSBox_create $swire $via $x5 $y8 STRIPE
           }
-          # The stack's M6 and M7 pads, as the core grid draws them.
-          lappend added [list M6 [expr {$x5 - 60}] [expr {$y8 - 261}] [expr {$x5 + 60}] [expr {$y8 + 261}]]
-          lappend added [list M7 [expr {$x5 - 60}] [expr {$y8 - 500}] [expr {$x5 + 60}] [expr {$y8 + 500}]]
+          # The M6 pad over the stack, as pdngen draws it on each core
+          # stack: one DRCFILL rectangle over both vias' M6, so that the
+          # stack's M6 is a single rectangle (M6.AUX.3: M6 may not bend).
+          lassign $pad6 px0 py0 px1 py1
+          odb::dbSBox_create $swire $m6 [expr {$x5 + $px0}] [expr {$y8 + $py0}] [expr {$x5 + $px1}] [expr {$y8 + $py1}] DRCFILL
+          lappend added [list M6 [expr {$x5 + $px0}] [expr {$y8 + $py0}] [expr {$x5 + $px1}] [expr {$y8 + $py1}]]
         }
       }
       puts [format "header_straps: %s %s: %d M5 straps (%d new), %d M8 straps (%d new)" \

@@ -29,7 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# The M5 offset sets where each M2-M5 stack's M3 pad (90 x 34 nm) lies
+# against the M3 tracks (36 nm apart): its centre 12 nm (VSS) and 24 nm
+# (VDD) past a track, so that no track's 18 nm wire runs 18 to 25 nm from
+# the pad's 34 nm end. The rule for a gap at an edge of 36 nm or less is
+# 25 nm (M3.S.2), and the router keeps only the 18 nm of M3's spacing.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.309
 # M8 at half the M9 pitch: signoff-1 read 6.24% of static drop at the
 # header memories, which lay between two M8 pairs 21.6 um apart and were
 # fed over 10 um of 0.12 um M5. M8 carries no signals, so the denser
