@@ -31,6 +31,10 @@ SIGNOFF PASS with 29 checks passed, the record check among them, which
 found the run's 18 main figures within 2% of signoff-13's record (run
 release-3).
 
+Its GDS breaks two of the kit's rules that sign-off did not show, M6
+bends at the header memory stacks and 21 nm gaps from VSS M3 pads to M3
+wires (sections 5 and 7).
+
 Changes from 1.0
 ----------------
 
@@ -120,6 +124,13 @@ table that the view script checks the abstract and the netlist against.
 - The requirement's estimate of about 50,000 cells stands against
   110,579 in the layout; the specification, section 14, gives the reasons
   by unit.
+- The GDS breaks the kit's rules in two ways that sign-off did not show
+  (section 7): M6 bends at the 46 supply via stacks over the header
+  memories (M6.AUX.3: M6 may not bend), and the VSS grid's M3 pads lie
+  21 nm from the signal wires on the next M3 track (M3.S.2: 25 nm from a
+  tip to a side). Both were found on the grid stage of the same grid
+  scripts (probe grid-1); this release's GDS was not measured, since it
+  is not on this machine.
 
 6 Release 1.2
 =============
@@ -167,6 +178,9 @@ from commit ``60dbf5c``, which holds the record, from 19:23 to 20:01:
 SIGNOFF PASS with 30 checks passed, the record check among them, which
 found the run's 18 main figures within 2% of the recorded rows (run
 release-4).
+
+1.2 has the GDS faults of 1.1 (sections 5 and 7), since the ECO
+keeps 1.1's grid.
 
 6.2 Changes from 1.1
 --------------------
@@ -259,3 +273,47 @@ AXI ports' delays in the SDC. None of the views is committed.
   branch's sinks can be connected in another order (Horsham-SRDE design
   review, row Q17), so a rebuilt 1.2 can differ from the handed-over one
   in a few wires near the change.
+
+7 Layouts with the present grid
+===============================
+
+The grid scripts that built 1.1 and 1.2 copied two via shapes onto each
+supply via stack over the header memories without the M6 pad that the
+grid generator lays over every other stack, so the merged M6 of each of
+those 46 stacks is a cross; and they placed the VSS M3 pads 3 nm off an
+M3 track, 21 nm from a signal wire on the next one. ``signoff``'s DRC
+reads only some windows of this die, and the flow's deck reports no
+marker of the M1-M3 gap rules at short edges, so neither showed.
+
+The flow now lays one M6 pad, the bounding box of both vias' M6, over
+each header stack, and the M5 straps at an offset of 0.309 um, which
+puts the pads 12 nm (VSS) and 24 nm (VDD) past a track. The project's
+own measurement ``scripts/wire_rules.py`` reads the whole GDS for bends
+on M4 to M7, gaps at short edges on M2 and M3, and tip-to-tip gaps on
+M4 to M7.
+
+Run signoff-16 (``make signoff`` at the content of commit ``44193c5``, not
+from a clean checkout; record ``runs/signoff-16.rst``) built 1.1 and the
+ECO with it:
+
+- ``signoff run`` ended SIGNOFF PASS for both configurations, 29 checks
+  each: setup +30.5 ps and hold +12.0 ps in 1.1, +30.3 ps and +11.7 ps
+  with the ECO, *estimates for memory paths*; 1.1 within 2% of
+  signoff-13's record on its 18 main figures. The DRC draw that covers
+  the first of the bends found on the old layout passed on both (runs
+  drc-1 and drc-2).
+- On the whole GDS of both: no bend on M4 to M7 and no gap under its
+  rule on M2 or M3.
+- Misses, listed in ``signoff/pending``: 35 M4 tips on adjacent tracks in
+  1.1's GDS and 38 in the ECO's lie 12 or 24 nm from the M4 pad of a grid
+  M2-M5 stack, where M4.S.3/S.4 asks 40 nm; and the trunk layer report
+  finds 2.176 um of M5 on one clock trunk net, ``clk_tap_60_net``, over
+  the 2.0 um stub limit, on the routed and final databases of both. No
+  cure for either was tried.
+- Clock: worst clock slew 57.0 ps at SS, core_clk insertion 203.9 to
+  258.5 ps with 54.6 ps of skew, axi_clk 222.8 to 233.2 ps (1.1, own
+  clock report).
+
+These layouts are not released: the release bars were not run on them,
+and the two misses are open. Their views are built by ``make signoff``
+as for 1.1 and 1.2 (sections 4 and 6.4).

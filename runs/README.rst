@@ -136,6 +136,14 @@ qp-frz-4    frozen only  n/a       n/a         n/a        n/a       n/a    n/a  
 qp-sign-2   sign-off     +26.7     0.0         +12.0      0         0      14,708       ECO on signoff-15's build, generated table;
                                                                                         PASS (30)
 release-5   release      +26.7     0.0         +12.0      0         0      14,708       ECO --release on signoff-15's build; PASS (30)
+grid-1      grid         n/a       n/a         n/a        n/a       n/a    n/a          6131daf: 46 M6 bends at header stacks
+grid-2      grid         n/a       n/a         n/a        n/a       n/a    n/a          44193c5: no bend; M3 pads 12, 24 nm off
+deck-1      DRC deck     n/a       n/a         n/a        n/a       n/a    n/a          flow's deck: no M2/M3 S.1-S.5 marker
+gcd-1       probe        n/a       n/a         n/a        n/a       n/a    n/a          example design: 8 M3.S.2 gaps of 21 nm
+signoff-16  sign-off     +30.5     0.0         +12.0      0         0      14,696       PASS, PASS; wire rules 35/38 M4 tips,
+                                                                                        trunk layers 1 of 117 (own checks)
+drc-1       DRC          n/a       n/a         n/a        n/a       0      n/a          signoff-16 1.1, seed 6: PASS
+drc-2       DRC          n/a       n/a         n/a        n/a       0      n/a          signoff-16 ECO, seed 6: PASS
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -149,5 +157,5 @@ release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
 release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
 qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2,
 signoff-14 and release-4 the record qp-4, and runs signoff-15, qp-frz-3,
-qp-frz-4, qp-sign-2, release-5 and prove-1 the record signoff-15. Hold in the signoff-1 row is the worst of both modes at
+qp-frz-4, qp-sign-2, release-5 and prove-1 the record signoff-15, and runs grid-1, grid-2, deck-1, gcd-1, drc-1 and drc-2 the record signoff-16. Hold in the signoff-1 row is the worst of both modes at
 all corners.

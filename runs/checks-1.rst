@@ -8,6 +8,9 @@ of runs place-1 and cts-1 (the older netlist, 7,143 flops), copies of them
 changed in memory, and a scratch run of the flow's example design ``gcd``
 on ASAP7, which served only as a routed database with a clock tree and is
 not part of this project.
+The wire rule measurement, added later, was run on the small layouts
+that its tests draw (``make script-test``) and on the final GDS of run
+signoff-16.
 
 =======================  ==========================================  ======================================================
 Check                    Bad input                                   Result
@@ -30,14 +33,18 @@ Check                    Bad input                                   Result
 ``port_report.tcl``      a SPEF path that does not exist             FAIL, no parasitics at the path
 ``clock_layers.py``      with ``--nets``, trunks-2's trunk pass and  FAIL 2 nets (a join of two pins on M2-M3, a 0.128 um
                          the 115 trunk nets named from the design    jog on M5); PASS on trunks-5's second pass
+``wire_rules.py``        small layouts of its tests, each with one   FAIL on each; PASS on the clean wires alone
+                         M6 bend or one M2, M3, M6 or M7 gap under
+                         its rule, an unreadable file, no M7
+``wire_rules.py``        signoff-16's final GDS of 1.1               FAIL, 35 M4 tips on adjacent tracks (signoff-16)
 =======================  ==========================================  ======================================================
 
 The ``gcd`` run also showed how the router treats the clock layers. Global
 routing holds every clock net that drives no register to the clock range
 (M6 and M7), but detailed routing takes the guides as a preference and
-joined two buffers 2.2 um apart on M2 to M5. The ECO stage therefore reads
-the clock-layer report of the routed database and routes every trunk net
-that left M6 and M7 again.
+joined two buffers 2.2 um apart on M2 to M5. Routing such nets again in
+the ECO stage left 167 of 170 below M6 (eco-1), so the trunk nets are now
+routed first, on M6 and M7 alone, in the trunk stage.
 
 The scan flush check simulates only the cells that feed a scan input, scan
 enable or clock pin, since a simulation of the whole netlist took 459 s for

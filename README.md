@@ -9,29 +9,43 @@ One 128-bit result beat leaves per cell. It is one flat ASAP7 block with eight
 256x64 and two 64x28 SRAM macros, closed at 850 MHz (1,176 ps) at SS, 0.63 V,
 100 C with aging derates.
 
-**Status: release 1.1 (run signoff-13) is signed off and handed over.
-Release 1.2, which adds the read-only register QUEUE_PEAK as a functional
-ECO on the 1.1 database, is signed off on the build of run signoff-14,
-whose `make signoff` in a fresh clone of commit `a379c5a` kept the 1.1
-stages of signoff-13's clean-checkout build and ended SIGNOFF PASS for
-`signoff/srde.toml` and `signoff/srde_queue_peak.toml` with every own
-check passed (release bars: release-4).** A `make signoff` from a clean
-checkout that builds both in one run (signoff-15, commit `eff7a71`, 4 h
-7 min) rebuilt 1.1 and passed it again, held to signoff-13's record, with
-every own check passed on both layouts, but the ECO failed the frozen
-check there. The rebuilt 1.1 differed from signoff-13's in a few wires,
-so the ECO's hold buffers took other names and the router laid other old
-nets again beside the change, and the committed frozen table, taken from
-a build on signoff-13's database, did not fit (`runs/signoff-15.rst`).
-Make now writes the table from each build's own lists, with a 2 um bound
-on old nets laid again beside the change. On signoff-15's build, with the table written so by `make eco-final` of
-commit `2c2f4d6` (every stage kept), the ECO configuration ended SIGNOFF
-PASS with 30 checks, the frozen check and the record check among them
-(run qp-sign-2), and its release bars passed there too (release-5). A `make
-signoff` from a clean checkout with this cure has not been run. Setup and
-hold are met in both modes at SS, TT and FF: setup +26.6 ps and hold
-+12.0 ps in 1.1, setup +26.5 ps and hold +12.0 ps with the ECO (estimates
-for the memory paths, as the next section says).
+**Status: releases 1.1 (run signoff-13) and 1.2 (the QUEUE_PEAK ECO,
+run signoff-14) were signed off and handed over, but their GDS breaks the
+kit's rule M6.AUX.3 (M6 may not bend) at the supply via stacks over the
+header memories, and their grid's VSS M3 pads lie 21 nm from the signal
+wires on the next M3 track (M3.S.2 asks 25 nm).** `signoff`'s DRC did not
+show either: its deck reads only some windows of this die, and the
+flow's deck drops every marker of the M1-M3 gap rules at short edges.
+Both faults were found on the grid stage of commit `6131daf`, whose grid
+scripts built those releases (probe grid-1); the released GDS files are
+not on this machine and were not measured.
+
+The flow now lays one M6 pad over each header memory stack and the M5
+straps at an offset of 0.309 um, and `scripts/wire_rules.py` measures the
+bends and the gaps at short edges on the whole GDS. Run signoff-16 (`make
+signoff` at the content of commit `44193c5`, 2 h 39 min, not from a clean
+checkout) built 1.1 and the ECO with it: **SIGNOFF PASS for
+`signoff/srde.toml` and `signoff/srde_queue_peak.toml`, 29 checks each,
+and on the whole GDS no bend and no M2 or M3 gap under its rule.** Two own
+checks miss on both layouts and stand in `signoff/pending`: 35 M4 tips on
+adjacent tracks in 1.1's GDS (38 in the ECO's) lie 12 or 24 nm from the
+M4 pad of a grid stack, where M4.S.3/S.4 asks 40 nm (the released layouts, whose grid stacks
+have the same pads, were not measured for it), and one clock trunk
+net (`clk_tap_60_net`) has 2.176 um of M5, over the 2.0 um stub limit
+(`runs/signoff-16.rst`). No cure for either was tried, and signoff-16's
+layouts are not released. In signoff-16, setup is +30.5 ps and hold
++12.0 ps in 1.1, setup +30.3 ps and hold +11.7 ps with the ECO, met in
+both modes at SS, TT and FF (estimates for the memory paths, as the next
+section says).
+
+Before that, a `make signoff` from a clean checkout that builds both in
+one run (signoff-15, commit `eff7a71`, 4 h 7 min) rebuilt 1.1 and passed
+it again, held to signoff-13's record, but the ECO failed the frozen
+check there, since the committed frozen table did not fit the rebuilt
+1.1 (`runs/signoff-15.rst`). Make now writes the table from each build's
+own lists, with a 2 um bound on old nets laid again beside the change;
+the ECO configuration passed with it on signoff-15's build (qp-sign-2,
+release-5) and in signoff-16.
 
 `make signoff` builds the 1.1 database from the frozen RTL, testbench,
 constraints and flow, then builds the ECO from `eco/queue_peak.patch`
@@ -93,10 +107,10 @@ measured figure and names the run that gave it.
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-13 (`mutants`) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 206.5 to 253.8 ps, skew 47.3 ps; axi_clk 223.3 to 232.9 ps, skew 9.7 ps, at SS | signoff-13 (own clock report, every corner and mode) |
 | Clock slew | 60 ps | 54.9 ps worst at SS, 45.5 ps at FF, 0 pins over in either mode | signoff-13 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12 | signoff-13 (own layer report) |
+| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12; with the present grid, 1 of 117 (`clk_tap_60_net`, 2.176 um of M5; a miss) | signoff-13, signoff-16 (own layer report) |
 | Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps | signoff-13 |
 | Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-13 |
-| DRC, LVS, antennas | clean | DRC and LVS clean; the kit has no antenna rules | signoff-13 |
+| DRC, LVS, antennas | clean | `signoff`'s DRC (some windows of the die) and LVS clean; the kit has no antenna rules. Not clean on the whole die: M6 bends at the 46 header memory stacks and VSS M3 pads 21 nm from M3 wires, found on the same grid scripts' grid stage (grid-1). With the present grid (signoff-16): no bend and no M2 or M3 gap under its rule on the whole GDS, 35 M4 tips on adjacent tracks under 40 nm (own check, a miss) | signoff-13; grid-1; signoff-16 (`wire_rules`) |
 | Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-13 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-13 (scan flush) |
 | Reset | no control output unknown | every control output known over 206 cycles | signoff-13 (four-state reset check) |
@@ -183,7 +197,11 @@ views 11 min), then the ECO 70 min with 1.1's `signoff` run (39 min at 8
 jobs) and own checks (11 min) beside it, then the ECO's `signoff` run
 (36 min at 12 jobs) with its own checks (12 min) beside it. The ECO's
 layout and repair, each with a detailed route of the whole block, take
-48 of the ECO's 70 min.
+48 of the ECO's 70 min. Run signoff-16, with synthesis, floorplan and grid kept,
+took 2 h 39 min: placement 1,199 s, clock tree 300 s, global route 439 s,
+trunk stage 528 s, detailed route 1,292 s, ECO 809 s, then the ECO
+build beside 1.1's `signoff` run (33 min) and own checks (8 min), and
+the ECO's `signoff` run (20 min) beside its own checks.
 
 Each stage saves its database in `build/srde/stages` (the ECO's in
 `build/queue_peak/stages`) and reruns only when the content of its script,
@@ -203,6 +221,7 @@ does not measure:
 | Scan shift through every chain on the final netlist | each chain passes | `scripts/scan_flush.py` (`make scan-flush`) |
 | No control output unknown after reset, four-state | none | `scripts/reset_x_check.sh` (`make reset-x`) |
 | Abstract pins against the netlist's ports and the integration notes' pin table (inside `make views`) | all agree | `scripts/check_pins.py` |
+| Wire rules on the whole GDS that `signoff`'s DRC leaves unjudged: bends on M4-M7 (AUX.3; the deck reads only some windows of this die), gaps at short edges on M2 and M3 (S.1 to S.5 of the M1-M3 table, which the flow's deck does not report), tip-to-tip gaps on one track and adjacent tracks on M4-M7 (S.2 to S.4). Not measured: M1 (the cells' own layouts), the corner rule S.6 of M1-M3, the parallel run rule S.5 of M4-M7, and M8 and M9 | none | `scripts/wire_rules.py` (`make wire-rules`) |
 
 Each of these was seen to fail once on a bad input; the runs are named in
 the run records. The snapshot budget script counted from the clock pin was
@@ -215,7 +234,8 @@ the ECO's `signoff run signoff/srde_queue_peak.toml --only lock,design,bench`
 on the patched copy (`make eco-bench`), the model's tests,
 synthesis and the flow through global placement, `signoff run --early` on
 the placed database, the floorplan and scan target check, the four-state
-reset check and the pin check's tests on small inputs, and then
+reset check, the tests of the pin check and the wire rule measurement on
+small inputs, and then
 `formal/prove.sh build/formal`, the proof that QUEUE_PEAK reads 0 after a
 core cycle with CLEAR whatever the fill, which also fails a copy in which
 the update wins. The layout stages after global placement take hours and run
