@@ -150,9 +150,9 @@ Failed on both layouts, and listed in ``signoff/pending``:
   The detailed route of the whole design laid its part between y = 134.5
   and 140.2 um again (the M7 wires at x = 185.552 and 185.616 um and the
   M6 jogs between them) and took M5 at x = 185.580 um from y = 137.424
-  to 139.600 um. The M5 straps' new offset moves the trunk stage's M5
-  windows, so its layout differs from signoff-15's, where every trunk net
-  stayed on M6 and M7. No cure was tried.
+  to 139.600 um. This run's clock tree differs from signoff-15's (117
+  trunk nets against 115), whose layouts kept every trunk net on M6 and
+  M7; which difference made the router move this net was not found. No cure was tried.
 
 - The wire rules on the final GDS (1.1; the ECO's has the same lines but
   38 misses on M4.S.3/S.4, 16 at 12 nm and 22 at 24 nm)::
