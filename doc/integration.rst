@@ -247,13 +247,14 @@ The GDS of release 1.1, and of 1.2, which keeps its grid, breaks two of
 the kit's rules that sign-off did not show: the merged M6 bends at the
 46 supply via stacks over the header memories (M6.AUX.3), and the VSS
 M3 pads lie 21 nm from the signal wires on the next M3 track (M3.S.2,
-25 nm). The present flow lays the grid without either, and run
-signoff-16 built both releases' layouts with it (SIGNOFF PASS for both);
-those layouts have two open misses of the project's own checks, M4 tips
-on adjacent tracks 12 or 24 nm from grid M4 pads (M4.S.3/S.4, 40 nm) and
-2.176 um of M5 on one clock trunk net, and are not released
-(Horsham-SRDE release notes, section 7). The pin check passed on both
-of their abstracts and netlists (366 signal pins; VDD and VSS on M8 and
+25 nm). The present flow lays the grid without either, and runs
+signoff-16 and signoff-17 (a clean checkout) built both releases'
+layouts with it (SIGNOFF PASS for both); those layouts have two open
+misses of the project's own checks, M4 tips on adjacent tracks 12 or
+24 nm from grid M4 pads (M4.S.3/S.4, 40 nm) and M5 on one clock trunk
+net, over the 2.0 um stub limit, and are not released
+(Horsham-SRDE release notes, section 7). The pin check passed on
+the abstracts and netlists of both runs (366 signal pins; VDD and VSS on M8 and
 M9), and their outline and constraints are those of 1.1.
 
 Release 1.2 adds the read-only register QUEUE_PEAK at 0x2C (Horsham-SRDE

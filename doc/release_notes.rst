@@ -169,8 +169,10 @@ lists. On signoff-15's build, with the table written so by ``make eco-final``
 of commit ``2c2f4d6`` (every stage kept), ``signoff run
 signoff/srde_queue_peak.toml`` ended SIGNOFF PASS with 30 checks, the
 frozen check and the record check among them (run qp-sign-2), and its
-release bars passed on the same build (run release-5). A ``make signoff`` from a clean checkout with that
-cure has not been run.
+release bars passed on the same build (run release-5). The one ``make
+signoff`` from a clean checkout with that cure, signoff-17, ran with the
+present grid (section 7): its ECO passed the frozen check (16 of 16) and
+ended SIGNOFF PASS.
 
 The release bars of the ECO's configuration (``signoff run
 signoff/srde_queue_peak.toml --release``) then ran on signoff-14's build
@@ -267,8 +269,10 @@ AXI ports' delays in the SDC. None of the views is committed.
   the core-side clear pulse as given.
 - 1.2 was signed off with 1.1's stages kept from an earlier clean build
   (section 6.1). The single ``make signoff`` from a clean checkout that
-  rebuilt both (signoff-15) failed the ECO's frozen check, and one with
-  the frozen table written from the build has not been run.
+  rebuilt both (signoff-15) failed the ECO's frozen check. The one with
+  the frozen table written from the build (signoff-17) passed it, but
+  with the present grid, so it built new layouts rather than 1.2's
+  (section 7).
 - A rebuild of 1.1 from the same commit is not bit-exact: the early clock
   branch's sinks can be connected in another order (Horsham-SRDE design
   review, row Q17), so a rebuilt 1.2 can differ from the handed-over one
@@ -292,27 +296,33 @@ own measurement ``scripts/wire_rules.py`` reads the whole GDS for bends
 on M4 to M7, gaps at short edges on M2 and M3, and tip-to-tip gaps on
 M4 to M7.
 
-Run signoff-16 (``make signoff`` at the content of commit ``44193c5``, not
-from a clean checkout; record ``runs/signoff-16.rst``) built 1.1 and the
-ECO with it:
+Run signoff-17, one ``make signoff`` from a clean checkout of commit
+``07a9c6f`` (record ``runs/signoff-16.rst``), built 1.1 and the ECO with
+it:
 
-- ``signoff run`` ended SIGNOFF PASS for both configurations, 29 checks
-  each: setup +30.5 ps and hold +12.0 ps in 1.1, +30.3 ps and +11.7 ps
-  with the ECO, *estimates for memory paths*; 1.1 within 2% of
-  signoff-13's record on its 18 main figures. The DRC draw that covers
-  the first of the bends found on the old layout passed on both (runs
-  drc-1 and drc-2).
+- ``signoff run`` ended SIGNOFF PASS for both configurations, 28 checks
+  each (the clone had no locked limits beside it, so the lock check had
+  nothing to compare): setup +30.5 ps and hold +12.0 ps in 1.1, +30.4 ps
+  and +11.9 ps with the ECO, *estimates for memory paths*; 1.1 within 2%
+  of signoff-13's record on its 18 main figures.
 - On the whole GDS of both: no bend on M4 to M7 and no gap under its
   rule on M2 or M3.
-- Misses, listed in ``signoff/pending``: 35 M4 tips on adjacent tracks in
-  1.1's GDS and 38 in the ECO's lie 12 or 24 nm from the M4 pad of a grid
-  M2-M5 stack, where M4.S.3/S.4 asks 40 nm; and the trunk layer report
-  finds 2.176 um of M5 on one clock trunk net, ``clk_tap_60_net``, over
-  the 2.0 um stub limit, on the routed and final databases of both. No
-  cure for either was tried.
+- Misses, listed in ``signoff/pending``: 34 M4 tips on adjacent tracks in
+  each GDS lie 12 or 24 nm from the M4 pad of a grid M2-M5 stack, where
+  M4.S.3/S.4 asks 40 nm; and the trunk layer report finds M5 on one clock
+  trunk net, ``clk_tap_27_net`` (a 3.092 um stub, over the 2.0 um limit,
+  and 0.320 um joining no pin), on the routed and final databases of
+  both. No cure for either was tried.
 - Clock: worst clock slew 57.0 ps at SS, core_clk insertion 203.9 to
   258.5 ps with 54.6 ps of skew, axi_clk 222.8 to 233.2 ps (1.1, own
   clock report).
+
+Run signoff-16, the same content built in a working copy with synthesis,
+floorplan and grid kept, ended the same way (29 checks each, the lock
+among them), with 35 and 38 M4 tips and ``clk_tap_60_net`` (2.176 um of
+M5) as the trunk net off M6 and M7. The DRC draw that covers the first
+of the bends found on the old layout passed on both of its layouts (runs
+drc-1 and drc-2).
 
 These layouts are not released: the release bars were not run on them,
 and the two misses are open. Their views are built by ``make signoff``

@@ -668,9 +668,9 @@ blockages where markers are left, each run in a fresh session
 set after its first call in a session. The route stage copies the trunk
 wiring into the full design and routes the rest around it, and the ECO
 keeps it. The router still lays a trunk net's wiring again where a
-marker needs it moved, and may then leave M6 and M7: in run signoff-16
-it laid part of ``clk_tap_60_net`` again with 2.176 um on M5, a miss
-that ``signoff/pending`` lists.
+marker needs it moved, and may then leave M6 and M7: it laid M5 on
+``clk_tap_60_net`` in run signoff-16 and on ``clk_tap_27_net`` in run
+signoff-17, a miss that ``signoff/pending`` lists.
 
 In functional operation each chain input and output is gated by
 ``test_mode``, so that no register path reaches a chain port and

@@ -144,6 +144,8 @@ signoff-16  sign-off     +30.5     0.0         +12.0      0         0      14,69
                                                                                         trunk layers 1 of 117 (own checks)
 drc-1       DRC          n/a       n/a         n/a        n/a       0      n/a          signoff-16 1.1, seed 6: PASS
 drc-2       DRC          n/a       n/a         n/a        n/a       0      n/a          signoff-16 ECO, seed 6: PASS
+signoff-17  sign-off     +30.5     0.0         +12.0      0         0      14,696       clean checkout 2 h 58 min; PASS, PASS;
+                                                                                        own: 34/34 M4 tips, trunk layers 1/117
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad
@@ -157,5 +159,5 @@ release-2 and drt-1 to drt-4 the record signoff-12, and runs syn-10 to
 release-3 the record signoff-13, and runs rebuild-1, qp-1 to qp-3,
 qp-sign-1 and qp-frz-1 the record qp-3, and runs qp-4, qp-frz-2,
 signoff-14 and release-4 the record qp-4, and runs signoff-15, qp-frz-3,
-qp-frz-4, qp-sign-2, release-5 and prove-1 the record signoff-15, and runs grid-1, grid-2, deck-1, gcd-1, drc-1 and drc-2 the record signoff-16. Hold in the signoff-1 row is the worst of both modes at
+qp-frz-4, qp-sign-2, release-5 and prove-1 the record signoff-15, and runs grid-1, grid-2, deck-1, gcd-1, drc-1, drc-2 and signoff-17 the record signoff-16. Hold in the signoff-1 row is the worst of both modes at
 all corners.

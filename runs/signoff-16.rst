@@ -1,6 +1,6 @@
-===============================================================
-Runs grid-1, grid-2, deck-1, gcd-1, signoff-16, drc-1 and drc-2
-===============================================================
+===========================================================================
+Runs grid-1, grid-2, deck-1, gcd-1, signoff-16, drc-1, drc-2 and signoff-17
+===========================================================================
 
 The final GDS of release 1.1 and of the QUEUE_PEAK ECO, as the flow of
 commit ``6131daf`` builds them, break the kit's rule M6.AUX.3 (M6 may not
@@ -195,6 +195,75 @@ machine.
 - drc-2, ECO (``signoff/srde_queue_peak.toml``, 4 jobs): PASS, 3 of 3 items,
   953 s; 90 of 450 windows; 28,716 markers in the same 16
   rules, not judged.
+
+Run signoff-17: ``make signoff`` from a clean checkout
+======================================================
+
+``git clone`` of commit ``07a9c6f`` (this grid, the wire rule
+measurement, and the documents of signoff-16) into an empty folder, with
+``build`` a link to an empty folder, then a plain ``make signoff`` at 14
+threads, from 04:38:17 to 07:36:58, 2 h 58 min. The folder had no
+locked limits beside it, so ``signoff``'s lock check had nothing to
+compare (not applicable) and each configuration counted 28 checks.
+
+===================================  ==========  ===========================================
+Stage                                Ended at    Figures
+===================================  ==========  ===========================================
+Synthesis and floorplan              04:42       101,945 cells
+Grid                                 04:44
+Placement                            05:06
+Clock tree                           05:11       the same clock figures at SS as signoff-16's
+Global route                         05:19
+Trunk stage                          05:30       117 trunk nets; 4 below M6 after the first
+                                                 pass, 0 after the second, 0 markers; the
+                                                 same marker counts as signoff-16's
+Detailed route                       05:56       29,369 markers after the first pass, then 0
+ECO of 1.1, flavour swap, final      06:15
+Views                                06:26
+1.1 ``signoff run`` (8 jobs)         06:56       **SIGNOFF PASS, 28 checks**, the record
+                                                 check 18 of 18 within 2% of signoff-13
+ECO layout, repair, final            07:08
+ECO ``signoff run --record``         07:37       **SIGNOFF PASS, 28 checks**, the frozen
+                                                 check 16 of 16, goals 9 of 9
+===================================  ==========  ===========================================
+
+The target ended with ``signoff: 6 failed``, the same six own checks as
+in signoff-16. Its verdict lines::
+
+    SIGNOFF PASS srde_queue_peak: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS srde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Figures: 1.1 setup +30.5 ps, hold +12.0 ps, 84.48 mW, 14,696 um2 of
+cells, 523,820 um of wire, 110,614 placed cells; the ECO setup +30.4 ps,
+hold +11.9 ps, 295 cells added, 120 removed, 590 nets routed again.
+The clock report, the final floorplan (SLVT 148 cells, 0.13%), the scan
+flush and the four-state reset check passed on both layouts.
+
+Own checks that failed, on both layouts:
+
+- Wire rules: 34 M4 tips on adjacent tracks under 40 nm in each final
+  GDS (16 at 12 nm, 18 at 24 nm), each beside the M4 pad of a grid
+  stack; every other line 0, with no bend and no M2 or M3 gap::
+
+      M4.S.3/S.4: 34 MISS, smallest gap 12 nm (rule 40 nm); at (170.983, 149.883); (170.983, 154.203); (176.261, 157.917); (133.183, 149.883); (149.261, 103.917)
+      wire_rules: FAIL, 34 misses (build/srde/stages/6_final.gds, whole die)
+
+- Trunk layers, on the routed and final databases of both: another net
+  than in signoff-16::
+
+      FAIL  clk_tap_27_net: 0.320 um below M6 (M5 0.320), joining no pin
+      FAIL  clk_tap_27_net: stub to clk_tap_27_leaf_6/A is 3.092 um, over 2.0 um
+      clock_layers: FAIL 1 nets
+
+  The trunk stage's database holds no M5 wire over 0.2 um on this net; the detailed route
+  laid 3.1 um of M5 on it at x = 127.884 and 127.980 um, from y = 127.696
+  to 130.832 um. ``clk_tap_60_net``, which missed in signoff-16, passed.
+  The trunk stage gave the same marker counts in both runs and the main
+  route's first pass differed by one marker, so which trunk net the
+  router moves is not stable from one build to the next.
+
+The ECO's ``--record`` rows were not committed, for the reason given
+for signoff-16.
 
 The layout picture of 1.1 (supply straps hidden):
 

@@ -22,19 +22,25 @@ not on this machine and were not measured.
 
 The flow now lays one M6 pad over each header memory stack and the M5
 straps at an offset of 0.309 um, and `scripts/wire_rules.py` measures the
-bends and the gaps at short edges on the whole GDS. Run signoff-16 (`make
-signoff` at the content of commit `44193c5`, 2 h 39 min, not from a clean
-checkout) built 1.1 and the ECO with it: **SIGNOFF PASS for
-`signoff/srde.toml` and `signoff/srde_queue_peak.toml`, 29 checks each,
-and on the whole GDS no bend and no M2 or M3 gap under its rule.** Two own
-checks miss on both layouts and stand in `signoff/pending`: 35 M4 tips on
-adjacent tracks in 1.1's GDS (38 in the ECO's) lie 12 or 24 nm from the
-M4 pad of a grid stack, where M4.S.3/S.4 asks 40 nm (the released layouts, whose grid stacks
-have the same pads, were not measured for it), and one clock trunk
-net (`clk_tap_60_net`) has 2.176 um of M5, over the 2.0 um stub limit
-(`runs/signoff-16.rst`). No cure for either was tried, and signoff-16's
-layouts are not released. In signoff-16, setup is +30.5 ps and hold
-+12.0 ps in 1.1, setup +30.3 ps and hold +11.7 ps with the ECO, met in
+bends and the gaps at short edges on the whole GDS. Run signoff-17, one
+`make signoff` from a clean checkout of commit `07a9c6f` (2 h 58 min),
+built 1.1 and the ECO with it: **SIGNOFF PASS for `signoff/srde.toml` and
+`signoff/srde_queue_peak.toml` (28 checks each; the clone had no locked
+limits beside it, so the lock check had nothing to compare), and on the
+whole GDS no bend and no M2 or M3 gap under its rule.** Run signoff-16,
+the same content built in this working copy, ended the same way (29
+checks each, the lock among them). Two own checks miss on every one of
+these layouts and stand in `signoff/pending`: 34 M4 tips on adjacent
+tracks in each GDS of signoff-17 (35 and 38 in signoff-16) lie 12 or
+24 nm from the M4 pad of a grid stack, where M4.S.3/S.4 asks 40 nm (the
+released layouts, whose grid stacks have the same pads, were not
+measured for it); and the detailed route lays M5 on one clock trunk net
+after the trunk stage kept it on M6 and M7, a different net in each
+build (`clk_tap_27_net` with a 3.092 um stub in signoff-17,
+`clk_tap_60_net` with 2.176 um of M5 in signoff-16; the stub limit is
+2.0 um). No cure for either was tried (`runs/signoff-16.rst`), and these
+layouts are not released. In signoff-17, setup is +30.5 ps and hold
++12.0 ps in 1.1, setup +30.4 ps and hold +11.9 ps with the ECO, met in
 both modes at SS, TT and FF (estimates for the memory paths, as the next
 section says).
 
@@ -45,7 +51,7 @@ check there, since the committed frozen table did not fit the rebuilt
 1.1 (`runs/signoff-15.rst`). Make now writes the table from each build's
 own lists, with a 2 um bound on old nets laid again beside the change;
 the ECO configuration passed with it on signoff-15's build (qp-sign-2,
-release-5) and in signoff-16.
+release-5), and in signoff-16 and signoff-17.
 
 `make signoff` builds the 1.1 database from the frozen RTL, testbench,
 constraints and flow, then builds the ECO from `eco/queue_peak.patch`
@@ -107,10 +113,10 @@ measured figure and names the run that gave it.
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-13 (`mutants`) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 206.5 to 253.8 ps, skew 47.3 ps; axi_clk 223.3 to 232.9 ps, skew 9.7 ps, at SS | signoff-13 (own clock report, every corner and mode) |
 | Clock slew | 60 ps | 54.9 ps worst at SS, 45.5 ps at FF, 0 pins over in either mode | signoff-13 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12; with the present grid, 1 of 117 (`clk_tap_60_net`, 2.176 um of M5; a miss) | signoff-13, signoff-16 (own layer report) |
+| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12; with the present grid, 1 of 117 (`clk_tap_27_net`, a 3.092 um stub on M5 in signoff-17; `clk_tap_60_net` in signoff-16; a miss) | signoff-13, signoff-16, signoff-17 (own layer report) |
 | Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps | signoff-13 |
 | Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-13 |
-| DRC, LVS, antennas | clean | `signoff`'s DRC (some windows of the die) and LVS clean; the kit has no antenna rules. Not clean on the whole die: M6 bends at the 46 header memory stacks and VSS M3 pads 21 nm from M3 wires, found on the same grid scripts' grid stage (grid-1). With the present grid (signoff-16): no bend and no M2 or M3 gap under its rule on the whole GDS, 35 M4 tips on adjacent tracks under 40 nm (own check, a miss) | signoff-13; grid-1; signoff-16 (`wire_rules`) |
+| DRC, LVS, antennas | clean | `signoff`'s DRC (some windows of the die) and LVS clean; the kit has no antenna rules. Not clean on the whole die: M6 bends at the 46 header memory stacks and VSS M3 pads 21 nm from M3 wires, found on the same grid scripts' grid stage (grid-1). With the present grid (signoff-17): no bend and no M2 or M3 gap under its rule on the whole GDS, 34 M4 tips on adjacent tracks under 40 nm (own check, a miss) | signoff-13; grid-1; signoff-17 (`wire_rules`) |
 | Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-13 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-13 (scan flush) |
 | Reset | no control output unknown | every control output known over 206 cycles | signoff-13 (four-state reset check) |
@@ -201,7 +207,10 @@ layout and repair, each with a detailed route of the whole block, take
 took 2 h 39 min: placement 1,199 s, clock tree 300 s, global route 439 s,
 trunk stage 528 s, detailed route 1,292 s, ECO 809 s, then the ECO
 build beside 1.1's `signoff` run (33 min) and own checks (8 min), and
-the ECO's `signoff` run (20 min) beside its own checks.
+the ECO's `signoff` run (20 min) beside its own checks. Run signoff-17, from a clean
+checkout, took 2 h 58 min: 1.1's stages to the views 1 h 48 min, then
+the ECO to 07:08 beside 1.1's `signoff` run (30 min), and the ECO's
+`signoff` run to 07:37.
 
 Each stage saves its database in `build/srde/stages` (the ECO's in
 `build/queue_peak/stages`) and reruns only when the content of its script,
