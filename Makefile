@@ -116,6 +116,9 @@ grt: cts
 # fresh session each (flow/trunks_again.tcl), since the router does not
 # read blockages set after its first call in a session. At most two
 # further sessions follow: the second route, then a mend.
+# The stages that route after the trunk stage hold the trunk nets
+# (flow/held_route.tcl).
+HELD_ROUTE   = flow/held_route.tcl flow/held_route_child.tcl flow/trunk_nets.tcl
 TRUNK_INPUTS = flow/trunks.tcl flow/trunks_again.tcl flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb $(STAGE_COMMON)
 
 route: grt
@@ -134,12 +137,12 @@ route: grt
 	    echo "trunks: $$(( $$(date +%s) - start )) s"; \
 	    $(call stamp,trunks,$(TRUNK_INPUTS)); \
 	fi
-	$(call stage,route,flow/trunk_nets.tcl $(STAGES)/5_1_grt.odb $(STAGES)/5_2_trunks.odb,$(STAGES)/5_2_route.odb)
+	$(call stage,route,$(HELD_ROUTE) $(STAGES)/5_1_grt.odb $(STAGES)/5_2_trunks.odb,$(STAGES)/5_2_route.odb)
 
 # The ECO reads parasitics extracted from the routed database in a session
 # of its own, since extraction drops the router's patches from a database
 # written after it.
-ECO_INPUTS = flow/eco_nets.tcl $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
+ECO_INPUTS = flow/eco_nets.tcl $(HELD_ROUTE) $(STAGES)/5_2_route.odb $(STAGES)/5_2_route.spef $(STAGE_COMMON)
 
 # A detailed route that stops on a pin without an access point (DRT-1231)
 # is run again in a fresh session, which also reroutes that pin's net;
@@ -265,7 +268,7 @@ eco-cones: synth eco-synth
 # A detailed route that stops on a pin without an access point (DRT-1231)
 # is run again in a fresh session, which routes that pin's net again too
 # (eco/layout.tcl keeps the pins in reports/access.txt).
-QP_LAYOUT_INPUTS = eco/layout.tcl eco/access_pins.txt $(QP)/cones.json $(STAGES)/6_final.odb $(WORK)/views/srde_slow.spef $(WORK)/views/srde_fast.spef $(STAGE_COMMON)
+QP_LAYOUT_INPUTS = eco/layout.tcl $(HELD_ROUTE) eco/access_pins.txt $(QP)/cones.json $(STAGES)/6_final.odb $(WORK)/views/srde_slow.spef $(WORK)/views/srde_fast.spef $(STAGE_COMMON)
 
 eco-layout: final eco-cones
 	@if $(call fresh,qp_layout,$(QP_LAYOUT_INPUTS),$(QP_STAGES)/7_1_route.odb); then \
@@ -286,7 +289,7 @@ eco-layout: final eco-cones
 
 eco-repair: eco-layout
 	$(call qp_stage,extract,eco/extract.tcl,$(QP_STAGES)/7_1_route.odb,$(QP_STAGES)/7_1_route.spef)
-	$(call qp_stage,repair,eco/repair.tcl,$(QP)/reports/cells.txt $(QP_STAGES)/7_1_route.odb $(QP_STAGES)/7_1_route.spef,$(QP_STAGES)/7_2_repair.odb)
+	$(call qp_stage,repair,eco/repair.tcl,$(HELD_ROUTE) $(QP)/reports/cells.txt $(QP_STAGES)/7_1_route.odb $(QP_STAGES)/7_1_route.spef,$(QP_STAGES)/7_2_repair.odb)
 
 eco-final: eco-repair
 	$(call qp_stage,final,eco/final.tcl,$(QP_STAGES)/7_2_repair.odb,$(QP_STAGES)/7_final.odb)

@@ -187,7 +187,11 @@ if {[dict size $dirty] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1
+  # The clock trunk nets that keep their wiring are held
+  # (flow/held_route.tcl).
+  source flow/held_route.tcl
+  held_route [trunk_nets_find $block] qp_repair \
+    "-output_drc $reports/repair_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1"
 } else {
   global_route -end_incremental
 }

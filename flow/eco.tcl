@@ -221,9 +221,12 @@ if {[dict size $dirty] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1} message]
-  set text [utl::teeStringEnd]
+  # The trunk nets that keep their wiring are held (flow/held_route.tcl).
+  source flow/held_route.tcl
+  set ::held_route_log ""
+  set failed [catch {held_route [trunk_nets_find $block] eco \
+                       "-output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1"} message]
+  set text $::held_route_log
   if {$failed} {
     set found [lsort -unique [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
     set fresh [lmap pin $found {expr {$pin in $access_pins ? [continue] : $pin}}]

@@ -19,14 +19,12 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The clock trunk nets were routed first on M6 and M7 (flow/trunks.tcl).
 # Their wiring is copied in net by net, patches included, and the rest
-# of the design is routed around it. The router keeps a routed net's
-# wires unless a marker needs them moved: in route-7 the full route left
-# every trunk net as the trunk pass had laid it. Holding the trunk nets
-# as special nets instead stopped the router at its end, in
-# updateDbAccessPoints (route-8).
+# of the design is routed around it with the trunk nets held as fixed
+# metal (flow/held_route.tcl), so that the router cannot lay them again.
+source flow/held_route.tcl
 set trunk_db [odb::dbDatabase_create]
 odb::read_db $trunk_db $stages/5_2_trunks.odb
-set copied 0
+set copied {}
 foreach source [[[$trunk_db getChip] getBlock] getNets] {
   if {[$source getSigType] in {POWER GROUND} || [$source getWire] eq "NULL"} {
     continue
@@ -38,13 +36,18 @@ foreach source [[[$trunk_db getChip] getBlock] getNets] {
   }
   set wire [odb::dbWire_create $net]
   $wire append [$source getWire]
-  incr copied
+  lappend copied [$source getName]
 }
-if {$copied == 0} {
+if {[llength $copied] == 0} {
   puts "route: FAIL, no trunk wiring in $stages/5_2_trunks.odb"
   exit 1
 }
-puts "route: trunk wiring of $copied nets copied"
+puts "route: trunk wiring of [llength $copied] nets copied"
+set names [trunk_nets_find [ord::get_db_block]]
+if {[lsort $copied] ne $names} {
+  puts "route: FAIL, the trunk stage routed [llength $copied] nets, the design has [llength $names] trunk nets"
+  exit 1
+}
 
 # ── Detailed route ───────────────────────────────────────────────────
 
@@ -54,10 +57,7 @@ puts "route: trunk wiring of $copied nets copied"
 # pin's access points stops with DRT-1231. With at least 10 access points
 # a pin, the ECO of probe drt-4 routed clean without laying those nets
 # again (runs, record signoff-12).
-detailed_route \
-  -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 64 \
-  -min_access_points 10 \
-  -verbose 1
+held_route $names route \
+  "-output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -min_access_points 10 -verbose 1"
 
 write_db $stages/5_2_route.odb
