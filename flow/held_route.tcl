@@ -200,6 +200,34 @@ proc held_route {names label route_args} {
   }
   odb::dbDatabase_destroy $child_db
   puts "held_route: $label, wiring of $copied nets taken from $base.odb, [llength $held] held nets kept"
+
+  # The router checks no corner-to-corner spacing between its wires and a
+  # special net's shapes: signoff-18's route, with the trunk nets held,
+  # ended with 0 markers in the child, and the 1.1 layout built on it then
+  # had 6 such gaps on M2-M4 between trunk stubs and signal wires
+  # (Corner_Spacing, M3.S.6). So the merged design is routed once more
+  # here, as it is, with no net held: this session has not routed before,
+  # so its router reads the merged wiring, and it lays again only what a
+  # marker needs. The held nets that it changed are reported; the layer
+  # report (make clock-layers-routed, clock-layers) judges them.
+  set before [dict create]
+  foreach name $held {
+    dict set before $name [held_route_wire_shapes [[$block findNet $name] getWire]]
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  append ::held_route_log [utl::teeStringEnd]
+  if {$failed} {
+    error "held_route: the mending route for $label failed ($message)"
+  }
+  set changed {}
+  foreach name $held {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [held_route_wire_shapes $wire] ne [dict get $before $name]} {
+      lappend changed $name
+    }
+  }
+  puts "held_route: $label, the mending route changed [llength $changed] held nets: [join $changed {, }]"
   return $held
 }
 
