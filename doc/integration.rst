@@ -253,7 +253,11 @@ layouts with it (SIGNOFF PASS for both); those layouts have two open
 misses of the project's own checks, M4 tips on adjacent tracks 12 or
 24 nm from grid M4 pads (M4.S.3/S.4, 40 nm) and M5 on one clock trunk
 net, over the 2.0 um stub limit, and are not released
-(Horsham-SRDE release notes, section 7). The pin check passed on
+(Horsham-SRDE release notes, section 7). The flow now holds the clock
+trunk nets in every detailed route; its first layout so built (run
+signoff-18) kept every trunk net on M6 and M7 but failed sign-off on
+six corner gaps at trunk stubs, and the layout with the mending route
+added for them has not been built. The pin check passed on
 the abstracts and netlists of both runs (366 signal pins; VDD and VSS on M8 and
 M9), and their outline and constraints are those of 1.1.
 

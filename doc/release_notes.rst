@@ -324,6 +324,17 @@ M5) as the trunk net off M6 and M7. The DRC draw that covers the first
 of the bends found on the old layout passed on both of its layouts (runs
 drc-1 and drc-2).
 
+Every detailed route after the trunk stage now holds the trunk nets as
+fixed metal. Run signoff-18, one ``make signoff`` from a clean checkout
+of commit ``62359df`` (record ``runs/signoff-18.rst``), built 1.1 and the
+ECO that way: the trunk layer report passed on the routed and final
+databases of both, but ``signoff`` failed 1.1 on its routing and drc
+checks, six corner-to-corner gaps on M2 to M4 between trunk stubs and
+signal wires, which the router does not check against held nets; 27
+other checks passed, setup +27.7 ps, hold +12.0 ps. The flow now ends
+each held route with a mending route that holds nothing (commit
+``86235f8``); no layout of it has finished.
+
 These layouts are not released: the release bars were not run on them,
-and the two misses are open. Their views are built by ``make signoff``
+and the misses are open. Their views are built by ``make signoff``
 as for 1.1 and 1.2 (sections 4 and 6.4).

@@ -666,11 +666,22 @@ step down from M6 anywhere else. That second route, and a mend without
 blockages where markers are left, each run in a fresh session
 (``flow/trunks_again.tcl``), since the router does not read blockages
 set after its first call in a session. The route stage copies the trunk
-wiring into the full design and routes the rest around it, and the ECO
-keeps it. The router still lays a trunk net's wiring again where a
-marker needs it moved, and may then leave M6 and M7: it laid M5 on
-``clk_tap_60_net`` in run signoff-16 and on ``clk_tap_27_net`` in run
-signoff-17, a miss that ``signoff/pending`` lists.
+wiring into the full design and routes the rest around it with the
+trunk nets held (``flow/held_route.tcl``): the design is written as DEF
+with its guides and routed in a fresh session in which each trunk net is
+a special net made of its own wiring, so that the router treats it as
+fixed metal and cannot lay it again; the other nets' wiring is then
+taken back, after a check that each trunk net was held with exactly its
+shapes. The router checks no corner-to-corner spacing against a special
+net's shapes, so each held route ends with a mending route of the merged
+design in the stage's own session, with nothing held, which lays again
+only what a marker needs and may move a trunk net's wiring there; the
+held nets that it changed are reported, and the layer report judges
+them. The ECO of 1.1 and the layout and repair of the QUEUE_PEAK ECO
+route the same way. A trunk net that an ECO has to lay again, because a
+cell on it changed or one of its pins stopped an earlier attempt, is
+routed like any other net, and the layer report on the final database
+judges it.
 
 In functional operation each chain input and output is gated by
 ``test_mode``, so that no register path reaches a chain port and

@@ -27,22 +27,33 @@ bends and the gaps at short edges on the whole GDS. Run signoff-17, one
 built 1.1 and the ECO with it: **SIGNOFF PASS for `signoff/srde.toml` and
 `signoff/srde_queue_peak.toml` (28 checks each; the clone had no locked
 limits beside it, so the lock check had nothing to compare), and on the
-whole GDS no bend and no M2 or M3 gap under its rule.** Run signoff-16,
-the same content built in this working copy, ended the same way (29
-checks each, the lock among them). Two own checks miss on every one of
-these layouts and stand in `signoff/pending`: 34 M4 tips on adjacent
-tracks in each GDS of signoff-17 (35 and 38 in signoff-16) lie 12 or
-24 nm from the M4 pad of a grid stack, where M4.S.3/S.4 asks 40 nm (the
-released layouts, whose grid stacks have the same pads, were not
-measured for it); and the detailed route lays M5 on one clock trunk net
-after the trunk stage kept it on M6 and M7, a different net in each
-build (`clk_tap_27_net` with a 3.092 um stub in signoff-17,
-`clk_tap_60_net` with 2.176 um of M5 in signoff-16; the stub limit is
-2.0 um). No cure for either was tried (`runs/signoff-16.rst`), and these
-layouts are not released. In signoff-17, setup is +30.5 ps and hold
-+12.0 ps in 1.1, setup +30.4 ps and hold +11.9 ps with the ECO, met in
-both modes at SS, TT and FF (estimates for the memory paths, as the next
-section says).
+whole GDS no bend and no M2 or M3 gap under its rule.** On those layouts
+the detailed route laid M5 on one clock trunk net after the trunk stage
+had kept it on M6 and M7 (`clk_tap_27_net`, a 3.092 um stub where the
+limit is 2.0 um), so the clock-layer report failed.
+
+**Every detailed route after the trunk stage now holds the trunk nets**
+(`flow/held_route.tcl`): the design is routed in a fresh session, read
+from DEF, with each trunk net a special net of its own wiring, and the
+other nets' wiring is taken back. **The last finished layout is run
+signoff-18, one `make signoff` from a clean checkout of commit `62359df`
+(`runs/signoff-18.rst`):** the clock-layer report passed on the routed
+and the final database of 1.1 and of the ECO, but **`signoff` failed
+1.1 on six corner-to-corner gaps** (M2-M4, routing and drc) between
+trunk stubs and signal wires, which the router does not check against a
+held net's shapes; the verdict of the ECO's configuration had not come
+when the record was written. Commit `86235f8` ends each held route with
+a mending route that holds nothing; on the held route's database of the
+working copy (route-14, the content of signoff-18's route stage; probe
+mend-1) that route left 0 markers and the clock-layer report passed, but **no layout of the present flow has been
+built or signed off yet**, so nothing here is signed off beyond
+signoff-17's layouts (with their trunk layer miss) and the released
+1.1 and 1.2. The M4 tips on adjacent tracks (31 and 30 in signoff-18's
+GDS, 34 in each of signoff-17's) lie 12 or 24 nm from the M4 pad of a
+grid stack, where M4.S.3/S.4 asks 40 nm, and stand in `signoff/pending`.
+In signoff-17, setup is +30.5 ps and hold +12.0 ps in 1.1, setup
++30.4 ps and hold +11.9 ps with the ECO, met in both modes at SS, TT and
+FF (estimates for the memory paths, as the next section says).
 
 Before that, a `make signoff` from a clean checkout that builds both in
 one run (signoff-15, commit `eff7a71`, 4 h 7 min) rebuilt 1.1 and passed
@@ -113,11 +124,11 @@ measured figure and names the run that gave it.
 | Mutants, all and control | 85%, 70% | 96.7%, 85% (`runs/mutants-1.rst` names the survivors) | signoff-13 (`mutants`) |
 | Clock insertion and skew | 350 ps, 80 ps | core_clk 206.5 to 253.8 ps, skew 47.3 ps; axi_clk 223.3 to 232.9 ps, skew 9.7 ps, at SS | signoff-13 (own clock report, every corner and mode) |
 | Clock slew | 60 ps | 54.9 ps worst at SS, 45.5 ps at FF, 0 pins over in either mode | signoff-13 (own clock report) |
-| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12; with the present grid, 1 of 117 (`clk_tap_27_net`, a 3.092 um stub on M5 in signoff-17; `clk_tap_60_net` in signoff-16; a miss) | signoff-13, signoff-16, signoff-17 (own layer report) |
+| Clock trunk on M6 and M7 | only stubs below | 0 of 115 trunk nets with wire below M6 on the routed and final databases, as in signoff-11 and signoff-12; with the present grid, 1 of 117 in signoff-17 (`clk_tap_27_net`, a 3.092 um stub on M5; a miss) and 0 of 117 in signoff-18 (trunk nets held), whose 1.1 layout failed `signoff` on six corner gaps at trunk stubs | signoff-13, signoff-17, signoff-18 (own layer report) |
 | Data slew | 120 ps | 0 pins over at SS, TT and FF, worst 114.8 ps | signoff-13 |
 | Static IR drop per rail | 2% | VDD 1.22%, VSS 1.14% at 84.5 mW, worst at data banks 5 and 1 | signoff-13 |
 | DRC, LVS, antennas | clean | `signoff`'s DRC (some windows of the die) and LVS clean; the kit has no antenna rules. Not clean on the whole die: M6 bends at the 46 header memory stacks and VSS M3 pads 21 nm from M3 wires, found on the same grid scripts' grid stage (grid-1). With the present grid (signoff-17): no bend and no M2 or M3 gap under its rule on the whole GDS, 34 M4 tips on adjacent tracks under 40 nm (own check, a miss) | signoff-13; grid-1; signoff-17 (`wire_rules`) |
-| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts | signoff-13 |
+| Routing | no violation | no overflow; 0 router markers, 0 opens, 0 shorts (signoff-13). signoff-18 (1.1): 6 corner-to-corner gaps, Corner_Spacing on M2 (2), M3 (3) and M4 (1), each between a held trunk net's stub and a signal wire; the mending route of `86235f8` is not yet in a finished layout | signoff-13, signoff-18 |
 | Scan chains | shift through every chain | 8 chains pass on the final netlist | signoff-13 (scan flush) |
 | Reset | no control output unknown | every control output known over 206 cycles | signoff-13 (four-state reset check) |
 
@@ -210,7 +221,11 @@ build beside 1.1's `signoff` run (33 min) and own checks (8 min), and
 the ECO's `signoff` run (20 min) beside its own checks. Run signoff-17, from a clean
 checkout, took 2 h 58 min: 1.1's stages to the views 1 h 48 min, then
 the ECO to 07:08 beside 1.1's `signoff` run (30 min), and the ECO's
-`signoff` run to 07:37.
+`signoff` run to 07:37. Run signoff-18 (held trunk nets, without the
+mending route) took 1 h 20 min from checkout to the routed database (17:38) and
+2 h 38 min to the ECO's final database (18:57), with other runs beside
+it for its first 80 minutes; each mending route adds about 15 minutes
+(probe mend-1), four in all in `make signoff`.
 
 Each stage saves its database in `build/srde/stages` (the ECO's in
 `build/queue_peak/stages`) and reruns only when the content of its script,
