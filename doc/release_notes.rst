@@ -328,10 +328,11 @@ Every detailed route after the trunk stage now holds the trunk nets as
 fixed metal. Run signoff-18, one ``make signoff`` from a clean checkout
 of commit ``62359df`` (record ``runs/signoff-18.rst``), built 1.1 and the
 ECO that way: the trunk layer report passed on the routed and final
-databases of both, but ``signoff`` failed 1.1 on its routing and drc
+databases of both, but ``signoff`` failed both on their routing and drc
 checks, six corner-to-corner gaps on M2 to M4 between trunk stubs and
 signal wires, which the router does not check against held nets; 27
-other checks passed, setup +27.7 ps, hold +12.0 ps. The flow now ends
+other checks passed in each, setup +27.7 ps and hold +12.0 ps in 1.1,
++27.5 ps and +11.9 ps with the ECO. The flow now ends
 each held route with a mending route that holds nothing (commit
 ``86235f8``); no layout of it has finished.
 

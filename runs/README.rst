@@ -149,7 +149,7 @@ signoff-17  sign-off     +30.5     0.0         +12.0      0         0      14,69
 hold-1      probe        n/a       n/a         n/a        n/a       0      n/a          example design: held route from DEF clean
 route-14    route        n/a       n/a         n/a        n/a       0      n/a          62359df, trunks held; trunk layers 0/117
 eco-11      ECO          n/a       n/a         n/a        n/a       0      n/a          62359df, trunks held; trunk layers 0/117
-signoff-18  sign-off     +27.7     0.0         +12.0      0         6      14,694       clean checkout of 62359df; 1.1 FAIL on 6
+signoff-18  sign-off     +27.7     0.0         +12.0      0         6      14,694       clean checkout of 62359df; FAIL, FAIL on 6
                                                                                         corner gaps at trunk stubs; layers 0/117
 mend-1      route        n/a       n/a         n/a        n/a       0      n/a          mending route on route-14: 5 trunk nets
                                                                                         touched, trunk layers 0/117

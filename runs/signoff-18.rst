@@ -72,7 +72,7 @@ Run signoff-18: ``make signoff`` from a clean checkout of 62359df
 
 ``git clone`` of commit ``62359df`` into an empty folder beside the
 locked limits, ``build`` a link to an empty folder, then a plain ``make
-signoff`` at 14 threads, from 16:19. For the first 80 minutes route-14
+signoff`` at 14 threads, from 16:19 to 19:45. For the first 80 minutes route-14
 and eco-11 ran beside it, so its stage times are longer than alone.
 
 ===================================  ==========  ===========================================
@@ -104,6 +104,14 @@ Verdict of 1.1::
 Every other check passed, the lock and the record among them (18 of 18
 main figures within 2% of signoff-13's): setup +27.7 ps, hold +12.0 ps,
 84.5 mW, 14,694 um2 of cells, 525,540 um of wire.
+
+Verdict of the ECO, with the same six gaps at the same places in its
+routing and drc checks::
+
+    SIGNOFF FAIL srde_queue_peak (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check passed 16 of 16; setup +27.5 ps, hold +11.9 ps. The
+target ended at 19:44:42 (3 h 26 min) with ``make`` exiting 2.
 
 Own checks of 1.1 and of the ECO: the layer report passed on the routed
 and the final database of both (``clock_layers: PASS``, 117 trunk nets);

@@ -39,11 +39,10 @@ other nets' wiring is taken back. **The last finished layout is run
 signoff-18, one `make signoff` from a clean checkout of commit `62359df`
 (`runs/signoff-18.rst`):** the clock-layer report passed on the routed
 and the final database of 1.1 and of the ECO, but **`signoff` failed
-1.1 on six corner-to-corner gaps** (M2-M4, routing and drc) between
+both on six corner-to-corner gaps** (M2-M4, routing and drc) between
 trunk stubs and signal wires, which the router does not check against a
-held net's shapes; the verdict of the ECO's configuration had not come
-when the record was written. Commit `86235f8` ends each held route with
-a mending route that holds nothing; on the held route's database of the
+held net's shapes. Commit `86235f8` ends each held route with a
+mending route that holds nothing; on the held route's database of the
 working copy (route-14, the content of signoff-18's route stage; probe
 mend-1) that route left 0 markers and the clock-layer report passed, but **no layout of the present flow has been
 built or signed off yet**, so nothing here is signed off beyond
