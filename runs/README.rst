@@ -153,6 +153,8 @@ signoff-18  sign-off     +27.7     0.0         +12.0      0         6      14,69
                                                                                         corner gaps at trunk stubs; layers 0/117
 mend-1      route        n/a       n/a         n/a        n/a       0      n/a          mending route on route-14: 5 trunk nets
                                                                                         touched, trunk layers 0/117
+route-15    route        n/a       n/a         n/a        n/a       0      n/a          86235f8 route stage with the mend, 37 min;
+                                                                                        trunk layers 0/117
 ==========  ===========  ========  ==========  =========  ========  =====  ===========  ===========================================
 
 The mutant runs are recorded in mutants-1, and the own checks on bad

@@ -144,8 +144,20 @@ stage and every other held route now end with that mending route
 route-15: the route stage at 86235f8
 ====================================
 
-Started in the working copy at about 19:28. Its result is not in this record:
-the session ended first. No ``make signoff`` has been run on 86235f8.
+``make route`` in the working copy at 86235f8's content, from the same
+global route and trunk stage as route-14, 2,219 s: the held route as in
+route-14 (0 markers at its end, 110,932 nets taken back, 117 held), then
+the mending route, 0 markers after its first pass::
+
+    held_route: route, the mending route changed 5 held nets: clk_tap_10_net, clk_tap_18_net, clk_tap_61_net, clk_tap_8_split_net, clk_trunk_1_1_net
+    route: 2219 s
+
+The layer report on its ``5_2_route.odb`` read ``clock_layers: PASS``,
+the same report line for line as mend-1's. The later stages (the ECO of
+1.1 and the QUEUE_PEAK ECO, each with its held route and mend) and
+``signoff`` were not run on 86235f8: no ``make signoff`` has been run on
+it, so whether signoff's routing and drc checks pass with the mend is
+not known.
 
 The layout picture of signoff-18's 1.1 (supply straps hidden):
 

@@ -44,7 +44,9 @@ trunk stubs and signal wires, which the router does not check against a
 held net's shapes. Commit `86235f8` ends each held route with a
 mending route that holds nothing; on the held route's database of the
 working copy (route-14, the content of signoff-18's route stage; probe
-mend-1) that route left 0 markers and the clock-layer report passed, but **no layout of the present flow has been
+mend-1) that route left 0 markers and the clock-layer report passed,
+as it did after the route stage of the present flow (route-15), but
+**no layout of the present flow has been
 built or signed off yet**, so nothing here is signed off beyond
 signoff-17's layouts (with their trunk layer miss) and the released
 1.1 and 1.2. The M4 tips on adjacent tracks (31 and 30 in signoff-18's
